@@ -314,7 +314,8 @@ Scan (south)
      - Description
    * - ``scan_mode``
      - in
-     - High in test. Disables every SRAM access.
+     - High in test. Disables every SRAM access and isolates the stream
+       inputs (see below).
    * - ``scan_en``
      - in
      - High to shift. Opens every clock gate.
@@ -326,6 +327,15 @@ Scan (south)
      - Chain outputs; zero until the chains are stitched.
 
 In function, hold ``scan_mode`` and ``scan_en`` low.
+
+While ``scan_mode`` is high the data inputs ``cur_data``, ``ref_data`` and
+``pt_in`` read as zero, so ``pt_out`` gives zero two cycles later. The
+handshake inputs (``cur_valid``, ``cur_first``, ``ref_valid``, ``ref_first``,
+``vec_ready``, ``mdl_ready``) reach the logic through a wrapper register each,
+which is in a scan chain and captures its pin in every capture cycle. The
+tester drives every port at its pin while the registers are clocked about
+3 ns later, so without the isolation each of these inputs would need that
+much hold delay, more than its function budget leaves.
 
 Where requests meet
 -------------------
