@@ -197,7 +197,10 @@ if {[llength $ring_flops] == 0} {
 set ring_width 400.0
 set ring_height 120.0
 set ring_x0 [expr {$core_x0 + ($core_width - $ring_width) / 2.0}]
-set ring_y0 [expr {$row4_y + $macro_height + $pin_halo}]
+# It starts above the capture strips of row 4. Where it overlapped the strip
+# of u_cur_bank3, the legalizer kept that strip's flops out of the shared
+# part and piled them up to 205 um west, which broke the scan hop limit.
+set ring_y0 [expr {$row4_y + $macro_height + $capture_depth + $pin_halo}]
 set region [odb::dbRegion_create $block ring_domain]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region \

@@ -147,6 +147,101 @@ if {$scan_total < $scan_chain_count} {
   error "scan stitch: $scan_total scan flops for $scan_chain_count chains"
 }
 
+# Flops of a region
+
+# The legalizer keeps every cell out of the regions of other groups. The ring
+# region covers the east end of the capture strip of u_cur_bank3, where
+# global placement leaves capture flops that detailed placement then moves
+# up to 200 um west. Each region member is therefore ordered at the nearest
+# free row spot of its own region.
+proc scan_free_spans {block region} {
+  set dbu [$block getDbUnitsPerMicron]
+  set others {}
+  foreach other [$block getRegions] {
+    if {[$other getName] != [$region getName]} {
+      lappend others {*}[$other getBoundaries]
+    }
+  }
+  set spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach bound [$region getBoundaries] {
+      if {[$box yMin] < [$bound yMin] || [$box yMax] > [$bound yMax]} {
+        continue
+      }
+      set pieces [list [list [expr {max([$box xMin], [$bound xMin])}] [expr {min([$box xMax], [$bound xMax])}]]]
+      foreach other $others {
+        if {[$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} {
+          continue
+        }
+        set cut {}
+        foreach piece $pieces {
+          lassign $piece x0 x1
+          set west [expr {min($x1, [$other xMin])}]
+          set east [expr {max($x0, [$other xMax])}]
+          if {$west > $x0} {
+            lappend cut [list $x0 $west]
+          }
+          if {$east < $x1} {
+            lappend cut [list $east $x1]
+          }
+        }
+        set pieces $cut
+      }
+      foreach piece $pieces {
+        lassign $piece x0 x1
+        lappend spans [list [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+            [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+  return $spans
+}
+
+proc scan_legal_spot {spans x y half_width} {
+  set best [list $x $y]
+  set best_gap Inf
+  foreach span $spans {
+    lassign $span x0 x1 y0 y1
+    if {$x1 - $x0 < 2 * $half_width} {
+      continue
+    }
+    set spot_x [expr {min(max($x, $x0 + $half_width), $x1 - $half_width)}]
+    set spot_y [expr {min(max($y, $y0), $y1)}]
+    set gap [expr {abs($spot_x - $x) + abs($spot_y - $y)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best [list $spot_x [expr {$gap > 0 ? ($y0 + $y1) / 2.0 : $y}]]
+    }
+  }
+  return $best
+}
+
+set scan_spans [dict create]
+set scan_shifted 0
+for {set id 0} {$id < [llength $scan_insts]} {incr id} {
+  set inst [lindex $scan_insts $id]
+  set group [$inst getGroup]
+  if {$group == "NULL" || [$group getRegion] == "NULL"} {
+    continue
+  }
+  set region [$group getRegion]
+  if {![dict exists $scan_spans [$region getName]]} {
+    dict set scan_spans [$region getName] [scan_free_spans $scan_block $region]
+  }
+  set half_width [expr {[[$inst getMaster] getWidth] / 2.0 / $scan_dbu}]
+  lassign [scan_legal_spot [dict get $scan_spans [$region getName]] \
+      [lindex $::scan_x $id] [lindex $::scan_y $id] $half_width] x y
+  if {abs($x - [lindex $::scan_x $id]) + abs($y - [lindex $::scan_y $id]) > 1.0} {
+    lset ::scan_x $id $x
+    lset ::scan_y $id $y
+    incr scan_shifted
+  }
+}
+if {$scan_shifted > 0} {
+  puts "scan stitch: $scan_shifted flops ordered at the free part of their region"
+}
+
 set scan_domain_count [dict create]
 foreach domain $scan_domains {
   dict incr scan_domain_count $domain
@@ -455,16 +550,29 @@ set scan_ports [lsort -real -index 1 $scan_ports]
 
 # Hops near the limit cost extra, so that 2-opt trades length for shorter
 # longest hops; the final placement still moves flops by some tens of um.
+# A leg to a port is no hop and costs its length only. With the penalty on
+# both port legs, a chain in band N had to start and end next to each other
+# on its south side, and in a group that runs around an area without flops
+# the way back jumped 360 um across that area.
 proc scan_distance {xs ys a b} {
   set length [expr {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b])}]
+  if {$a in $::scan_free_ends || $b in $::scan_free_ends} {
+    return $length
+  }
   expr {$length + 20.0 * max(0.0, $length - 0.6 * $::scan_hop_limit)}
 }
 
-# Orders ids on an open path from start to end; both ends stay put
-proc scan_order_path {ids start end} {
+# Orders ids on an open path from start to end; both ends stay put. The
+# start is a port or a point of the segment before, and the end a port
+# unless end_is_flop.
+proc scan_order_path {ids start end {end_is_flop 0}} {
   set count [llength $ids]
   if {$count < 2} {
     return $ids
+  }
+  set ::scan_free_ends 0
+  if {!$end_is_flop} {
+    lappend ::scan_free_ends [expr {$count + 1}]
   }
   set xs [list [lindex $start 0]]
   set ys [list [lindex $start 1]]
@@ -560,7 +668,9 @@ proc scan_order_path {ids start end} {
     for {set i 0} {$i < $last} {incr i} {
       set a [lindex $path $i]
       set b [lindex $path [expr {$i + 1}]]
-      set ab [scan_distance $xs $ys $a $b]
+      if {$a in $::scan_free_ends || $b in $::scan_free_ends} {
+        continue
+      }
       if {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b]) <= $long} {
         continue
       }
@@ -604,6 +714,51 @@ proc scan_order_path {ids start end} {
           }
         }
       }
+
+      # A run of flops stranded beyond a hop near the limit moves whole, in
+      # either direction. Around an area without flops, neither a reversal
+      # nor a single flop could take the last such hop below the limit.
+      if {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b]) <= 0.8 * $::scan_hop_limit} {
+        continue
+      }
+      foreach side {after before} {
+        for {set size 2} {$size <= 40} {incr size} {
+          if {$side eq "after"} {
+            set first_index [expr {$i + 1}]
+            set last_index [expr {$i + $size}]
+          } else {
+            set first_index [expr {$i - $size + 1}]
+            set last_index $i
+          }
+          if {$first_index < 1 || $last_index > $last - 1} {
+            break
+          }
+          set first [lindex $path $first_index]
+          set final [lindex $path $last_index]
+          set before [lindex $path [expr {$first_index - 1}]]
+          set after [lindex $path [expr {$last_index + 1}]]
+          set saved [expr {[scan_distance $xs $ys $before $first] + [scan_distance $xs $ys $final $after]
+                           - [scan_distance $xs $ys $before $after]}]
+          for {set j 0} {$j < $last} {incr j} {
+            if {$j >= $first_index - 1 && $j <= $last_index} {
+              continue
+            }
+            set c [lindex $path $j]
+            set d [lindex $path [expr {$j + 1}]]
+            set kept [expr {$saved + [scan_distance $xs $ys $c $d]}]
+            set forward [expr {$kept - [scan_distance $xs $ys $c $first] - [scan_distance $xs $ys $final $d]}]
+            set backward [expr {$kept - [scan_distance $xs $ys $c $final] - [scan_distance $xs $ys $first $d]}]
+            if {$forward > $best_gain} {
+              set best_gain $forward
+              set best_move [list segment $first_index $last_index $c 0]
+            }
+            if {$backward > $best_gain} {
+              set best_gain $backward
+              set best_move [list segment $first_index $last_index $c 1]
+            }
+          }
+        }
+      }
     }
     if {$best_move == {}} {
       break
@@ -611,6 +766,14 @@ proc scan_order_path {ids start end} {
     lassign $best_move kind from to
     if {$kind == "reverse"} {
       set path [lreplace $path $from $to {*}[lreverse [lrange $path $from $to]]]
+    } elseif {$kind == "segment"} {
+      set segment [lrange $path $from $to]
+      if {[lindex $best_move 4]} {
+        set segment [lreverse $segment]
+      }
+      set path [lreplace $path $from $to]
+      set at [lsearch -exact $path [lindex $best_move 3]]
+      set path [linsert $path [expr {$at + 1}] {*}$segment]
     } else {
       set v [lindex $path $from]
       set path [lreplace $path $from $from]
@@ -654,6 +817,7 @@ foreach group_entry $scan_group_order port_entry $scan_ports {
   }
 
   set end [lindex $port_entry 3]
+  set end_is_flop 0
   set domains [dict keys $segments]
   set ordered_segments {}
   for {set k [expr {[llength $domains] - 1}]} {$k >= 0} {incr k -1} {
@@ -667,10 +831,11 @@ foreach group_entry $scan_group_order port_entry $scan_ports {
     } else {
       set start [lindex [scan_centroids [list [dict get $segments [lindex $domains [expr {$k - 1}]]]]] 0]
     }
-    set ids [scan_fix_end [scan_order_path $ids $start $end] $scan_first_stage]
+    set ids [scan_fix_end [scan_order_path $ids $start $end $end_is_flop] $scan_first_stage]
     set ordered_segments [linsert $ordered_segments 0 [list $domain $ids]]
     set first [lindex $ids 0]
     set end [list [lindex $::scan_x $first] [lindex $::scan_y $first]]
+    set end_is_flop 1
   }
   lappend scan_chains [list $chain $ordered_segments]
 }
@@ -697,11 +862,43 @@ proc scan_place_between {inst from to} {
   $inst setPlacementStatus PLACED
 }
 
+# Buffers and inverters that drive a net, back to the first other cell,
+# which is taken too if it is a tie
+proc scan_path_cells {net} {
+  set names {}
+  while {$net != "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == {}} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "sg13g2_tie*" $master]} {
+      lappend names [$driver getName]
+      break
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      break
+    }
+    lappend names [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $names
+}
+
+set scan_old_cells {}
 if {$scan_restitch} {
   foreach inst $scan_insts {
-    [$inst findITerm SCD] disconnect
+    set scan_input [$inst findITerm SCD]
+    lappend scan_old_cells {*}[scan_path_cells [$scan_input getNet]]
+    $scan_input disconnect
   }
   foreach latch $scan_old_lockups {
+    lappend scan_old_cells {*}[scan_path_cells [[$latch findITerm D] getNet]]
     set tie_net [[$latch findITerm RESET_B] getNet]
     set q_net [[$latch findITerm Q] getNet]
     odb::dbInst_destroy $latch
@@ -736,7 +933,6 @@ if {$scan_restitch} {
 
 set scan_latch_master [$scan_db findMaster sg13g2_dllrq_1]
 set scan_tie_master [$scan_db findMaster sg13g2_tiehi]
-set scan_stale_nets {}
 set scan_report {}
 set scan_json_chains {}
 
@@ -747,6 +943,24 @@ foreach entry $scan_chains {
   if {$net == "NULL"} {
     set net [odb::dbNet_create $scan_block "scan_in_${chain}_net"]
     $scan_in connect $net
+  }
+
+  # The scan_in port buffer drives the new head
+  set port_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend port_loads $iterm
+    }
+  }
+  if {[llength $port_loads] == 1} {
+    set port_load [lindex $port_loads 0]
+    if {[string match "sg13g2_buf_*" [[[$port_load getInst] getMaster] getName]]
+        && [[$port_load getMTerm] getName] == "A"} {
+      set port_output [[[$port_load getInst] findITerm X] getNet]
+      if {$port_output != "NULL"} {
+        set net $port_output
+      }
+    }
   }
 
   set previous {}
@@ -779,12 +993,12 @@ foreach entry $scan_chains {
       set inst [lindex $scan_insts $id]
       [$inst findITerm SCD] connect $net
       if {$previous != {}} {
-        set a [$previous getBBox]
-        set b [$inst getBBox]
-        lappend hops [expr {(abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / double($scan_dbu)}]
+        lappend hops [expr {abs([lindex $::scan_x $id] - [lindex $::scan_x $previous_id])
+                            + abs([lindex $::scan_y $id] - [lindex $::scan_y $previous_id])}]
       }
       set net [scan_output_net $scan_block $inst Q]
       set previous $inst
+      set previous_id $id
       lappend elements [list [$inst getName] flop $domain]
       incr flops
     }
@@ -802,13 +1016,18 @@ foreach entry $scan_chains {
   }
   if {$driver != {} && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
     set buffer_input [[$driver getInst] findITerm A]
-    lappend scan_stale_nets [[$buffer_input getNet] getName]
+    lappend scan_old_cells {*}[scan_path_cells [$buffer_input getNet]]
     $buffer_input disconnect
     $buffer_input connect $net
   } elseif {$driver == {} || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
     if {$out_net != "NULL"} {
-      lappend scan_stale_nets [$out_net getName]
+      if {$driver != {}} {
+        lappend scan_old_cells [[$driver getInst] getName]
+      }
       $scan_out disconnect
+      if {[llength [$out_net getITerms]] == 0} {
+        odb::dbNet_destroy $out_net
+      }
     }
     $scan_out connect $net
   } else {
@@ -823,29 +1042,65 @@ foreach entry $scan_chains {
   lappend scan_json_chains [list $chain $flops $elements]
 }
 
-# Ties and buffers left without loads
-foreach net_name [lsort -unique $scan_stale_nets] {
-  set net [$scan_block findNet $net_name]
-  if {$net == "NULL"} {
-    continue
-  }
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    } else {
-      incr loads
+# Old wiring left without loads
+
+# Port buffering puts a buffer on each scan port, and the repairs during
+# global placement put buffers and inverter pairs on some scan paths. Those
+# that now drive nothing are removed with their nets, toward the source until
+# a cell still has a load. Ties of the scan outputs go the same way.
+proc scan_unloaded {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net == "NULL"} {
+      continue
     }
-  }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    foreach inst $drivers {
-      if {[regexp {^sg13g2_(tie|buf_)} [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        return 0
       }
     }
-    odb::dbNet_destroy $net
   }
+  return 1
+}
+
+set scan_left [lsort -unique $scan_old_cells]
+set scan_removed 0
+while {1} {
+  set kept {}
+  foreach name $scan_left {
+    set inst [$scan_block findInst $name]
+    if {$inst == "NULL"} {
+      continue
+    }
+    if {![scan_unloaded $inst]} {
+      lappend kept $name
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net [lsort -unique $nets] {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr scan_removed
+  }
+  if {[llength $kept] == [llength $scan_left]} {
+    break
+  }
+  set scan_left $kept
+}
+if {$scan_removed > 0} {
+  puts "scan stitch: $scan_removed buffers, inverters and ties of the old wiring removed"
 }
 
 # Chain description for the hand-off
