@@ -145,6 +145,9 @@ ci:
 
 checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift ir-bist
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+
 signoff: all
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks

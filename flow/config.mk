@@ -24,9 +24,9 @@ export ADDITIONAL_TYP_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell
 # Setup and hold are repaired at both corners.
 export CORNERS = slow fast
 
-# Floorplan: 6,562 sites by 417 rows (Floorplan, section Outline)
-export DIE_AREA = 0 0 3149.76 1576.26
-export CORE_AREA = 0 0 3149.76 1576.26
+# Floorplan: 6,678 sites by 424 rows (Floorplan, section Outline)
+export DIE_AREA = 0 0 3205.44 1602.72
+export CORE_AREA = 0 0 3205.44 1602.72
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl

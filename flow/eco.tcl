@@ -111,6 +111,13 @@ dict for {name pins} $after {
 utl::info FLW 50 "ECO touched $touched nets."
 global_route -end_incremental
 
+# Antennas of the rerouted nets
+# The incremental route reported a dozen antenna violations that nothing
+# repaired, and one of them (an SRAM BIST address) reached sign-off at a
+# ratio of 254. The repair keeps the margin of the first global route.
+repair_antennas -ratio_margin 20
+check_placement -verbose
+
 # Routing, antennas and fill
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
