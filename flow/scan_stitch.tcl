@@ -113,6 +113,33 @@ proc scan_sync_first {inst} {
   return 1
 }
 
+# A flop behind a clock gate is clocked later than the main tree's leaves. At
+# the end of a chain it drives scan_out, which makes it a port register, and
+# a capture flop there missed the port skew limit by 0.14 ns.
+proc scan_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net != "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == {}} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_s?lgcp_} $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # Scan flops
 
 set scan_insts {}
@@ -120,6 +147,7 @@ set ::scan_x {}
 set ::scan_y {}
 set scan_domains {}
 set scan_first_stage {}
+set ::scan_no_end {}
 set scan_unknown {}
 foreach inst [$scan_block getInsts] {
   if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
@@ -138,6 +166,7 @@ foreach inst [$scan_block getInsts] {
   lappend ::scan_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $scan_dbu}]
   lappend scan_domains $domain
   lappend scan_first_stage [scan_sync_first $inst]
+  lappend ::scan_no_end [expr {[lindex $scan_first_stage end] || [scan_gated $inst]}]
 }
 if {[llength $scan_unknown] > 0} {
   error "scan stitch: no clock port found for [llength $scan_unknown] flops, such as [lindex $scan_unknown 0]"
@@ -556,6 +585,10 @@ set scan_ports [lsort -real -index 1 $scan_ports]
 # the way back jumped 360 um across that area.
 proc scan_distance {xs ys a b} {
   set length [expr {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b])}]
+  if {($a == $::scan_end_node && [lindex $::scan_node_no_end $b])
+      || ($b == $::scan_end_node && [lindex $::scan_node_no_end $a])} {
+    return [expr {$length + 1.0e6}]
+  }
   if {$a in $::scan_free_ends || $b in $::scan_free_ends} {
     return $length
   }
@@ -583,6 +616,20 @@ proc scan_order_path {ids start end {end_is_flop 0}} {
   lappend xs [lindex $end 0]
   lappend ys [lindex $end 1]
   set last [expr {$count + 1}]
+
+  # The flop next to the end drives a port or a lockup, so a first stage or
+  # a gated flop may not stand there.
+  set ::scan_end_node $last
+  set ::scan_node_no_end {0}
+  set eligible 0
+  foreach id $ids {
+    lappend ::scan_node_no_end [lindex $::scan_no_end $id]
+    incr eligible [expr {![lindex $::scan_no_end $id]}]
+  }
+  lappend ::scan_node_no_end 0
+  if {$eligible == 0} {
+    set ::scan_node_no_end [lrepeat [expr {$count + 2}] 0]
+  }
 
   set left {}
   for {set node 1} {$node <= $count} {incr node} {

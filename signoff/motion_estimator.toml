@@ -65,11 +65,12 @@ from = ["u_ring.toggle_q", "u_ring.ring_reset_q"]
 reason = "the ring update toggle and the ring reset level cross from ring_clk into clk as levels"
 
 # The chain that holds the ring_clk flops ends on one of them, so its scan_out
-# shows a ring_clk register to a port that clk times. In function the port
-# is unused; in shift and capture both clocks come from one tester source.
+# shows a ring_clk register to a port that clk times. Which ring register
+# ends it follows the placement. In function the port is unused; in shift
+# and capture both clocks come from one tester source.
 [[crossing]]
 scheme = "other"
-from = ["u_ring.held_q"]
+from = ["u_ring.*"]
 to = ["scan_out*"]
 reason = "scan output of the chain that ends in the ring_clk domain, unused in function and timed with clk in test"
 
