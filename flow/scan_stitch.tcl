@@ -586,7 +586,9 @@ set scan_ports [lsort -real -index 1 $scan_ports]
 proc scan_distance {xs ys a b} {
   set length [expr {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b])}]
   if {($a == $::scan_end_node && [lindex $::scan_node_no_end $b])
-      || ($b == $::scan_end_node && [lindex $::scan_node_no_end $a])} {
+      || ($b == $::scan_end_node && [lindex $::scan_node_no_end $a])
+      || ($a == $::scan_start_node && [lindex $::scan_node_no_end $b])
+      || ($b == $::scan_start_node && [lindex $::scan_node_no_end $a])} {
     return [expr {$length + 1.0e6}]
   }
   if {$a in $::scan_free_ends || $b in $::scan_free_ends} {
@@ -598,7 +600,7 @@ proc scan_distance {xs ys a b} {
 # Orders ids on an open path from start to end; both ends stay put. The
 # start is a port or a point of the segment before, and the end a port
 # unless end_is_flop.
-proc scan_order_path {ids start end {end_is_flop 0}} {
+proc scan_order_path {ids start end {end_is_flop 0} {start_is_port 0}} {
   set count [llength $ids]
   if {$count < 2} {
     return $ids
@@ -618,8 +620,10 @@ proc scan_order_path {ids start end {end_is_flop 0}} {
   set last [expr {$count + 1}]
 
   # The flop next to the end drives a port or a lockup, so a first stage or
-  # a gated flop may not stand there.
+  # a gated flop may not stand there. The first flop after scan_in is a port
+  # register as well.
   set ::scan_end_node $last
+  set ::scan_start_node [expr {$start_is_port ? 0 : -1}]
   set ::scan_node_no_end {0}
   set eligible 0
   foreach id $ids {
@@ -769,7 +773,7 @@ proc scan_order_path {ids start end {end_is_flop 0}} {
         continue
       }
       foreach side {after before} {
-        for {set size 2} {$size <= 40} {incr size} {
+        for {set size 2} {$size <= 200} {incr size} {
           if {$side eq "after"} {
             set first_index [expr {$i + 1}]
             set last_index [expr {$i + $size}]
@@ -878,7 +882,7 @@ foreach group_entry $scan_group_order port_entry $scan_ports {
     } else {
       set start [lindex [scan_centroids [list [dict get $segments [lindex $domains [expr {$k - 1}]]]]] 0]
     }
-    set ids [scan_fix_end [scan_order_path $ids $start $end $end_is_flop] $scan_first_stage]
+    set ids [scan_fix_end [scan_order_path $ids $start $end $end_is_flop [expr {$k == 0}]] $scan_first_stage]
     set ordered_segments [linsert $ordered_segments 0 [list $domain $ids]]
     set first [lindex $ids 0]
     set end [list [lindex $::scan_x $first] [lindex $::scan_y $first]]
