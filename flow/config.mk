@@ -57,6 +57,12 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance,
+# and a net that the repairs left at 2.4 ns of slew read 3.0 ns there against
+# the 2.5 ns limit. The repairs keep a fifth of every limit in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pass_buffers.tcl
 
 # Clock tree. The Liberty fanout limit of 8 binds the leaves too, and the

@@ -86,6 +86,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Slew and capacitance on sign-off's parasitics first, where a rebuffered
+# scan enable net read 3.0 ns of slew against a limit of 2.5 ns.
+repair_design_helper
+
+# The flow's hold margin stands for the gap between its extraction and
+# sign-off's. On sign-off's own parasitics, 0.1 ns made the repair insert
+# 1,144 cells for 27 endpoints, so the ECO keeps a smaller one.
+set ::env(HOLD_SLACK_MARGIN) 0.04
 repair_timing_helper
 detailed_placement
 foreach name $locked {
