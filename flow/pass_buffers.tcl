@@ -23,12 +23,13 @@ foreach {pattern stage} {pt_in* pass_stage1_q pt_out* pass_stage2_q} {
     }
     set y [[$bterm getBBox] yMin]
 
-    # A port that reaches its flop bare gets its buffer back first, since
-    # the port net is closed to the repairs below.
-    set bare 1
+    # A port that reaches its logic bare gets its buffer back first, since
+    # the port net is closed to the repairs below. With the scan gating on
+    # pt_in, a bare port meets an AND gate rather than its flop.
+    set bare 0
     foreach iterm [[$bterm getNet] getITerms] {
-      if {![[[$iterm getInst] getMaster] isSequential]} {
-        set bare 0
+      if {![regexp {^sg13g2_(buf|inv|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
       }
     }
     if {$bare} {
