@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is a flat rectangle, 3,149.76 x 1,576.26 um, with the 15 SRAMs in
+The block is a flat rectangle, 3,205.44 x 1,602.72 um, with the 15 SRAMs in
 four east-west rows and the logic in two bands between them. Every SRAM has
 all its pins on one long edge, and every pin edge faces a band. The scripts
 that build it are in ``flow/`` and find the macros by their bank names, so
@@ -24,7 +24,7 @@ From north to south:
      - ``u_ref_bank0..2``
      - R0
      - south, band N
-   * - Band N, 403.56 um
+   * - Band N, 416.79 um
      - reference read network, lanes, reference intake at the west end
      -
      -
@@ -36,7 +36,7 @@ From north to south:
      - ``u_cur_bank0..1``, ``u_vec_bank0..1``
      - R0
      - south, band S
-   * - Band S, 403.56 um
+   * - Band S, 416.79 um
      - current strip, search, vector store, histogram, fit and solve,
        output at the east end, ring, TAP, BIST and scan along the south
      -
@@ -61,13 +61,13 @@ starts where it splits the free width of row 3 evenly:
 
 .. code-block:: text
 
-   x_middle = (W - 2 * 416.64 - 10) / 2 = 1,153.24 um
-   west channel  784.48 .. 1,153.24 um  (368.76 um, centre at 0.31 W)
-   east channel  1,937.72 .. 2,306.48 um  (368.76 um, centre at 0.67 W)
+   x_middle = (W - 2 * 416.64 - 10) / 2 = 1,181.08 um
+   west channel  784.48 .. 1,181.08 um  (396.60 um, centre at 0.31 W)
+   east channel  1,965.56 .. 2,362.16 um  (396.60 um, centre at 0.68 W)
 
-Less the 17 um side halos, each channel keeps 334.76 um of rows, against the
+Less the 17 um side halos, each channel keeps 362.60 um of rows, against the
 80 um that the clock and the cross-band wires need. Row 4 has one opening,
-301 um wide, from the east side of ``u_cur_bank3`` (1,578.96 um, next to the
+356.56 um wide, from the east side of ``u_cur_bank3`` (1,578.96 um, next to the
 middle of the edge) to ``u_vec_bank2``. The clock, resets, ring, TAP and scan
 pins use it.
 
@@ -81,7 +81,8 @@ Outline
 -------
 
 Utilization is the area of the placed standard cells (no fill) and the
-macros over the core area, and the target is 53%.
+macros over the core area, and the target is 53%. The outline was sized at
+RTL freeze from the routed area of the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -92,10 +93,10 @@ macros over the core area, and the target is 53%.
      - 1,501,024
    * - 5 x ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um
      - 398,600
-   * - Core, 6,562 sites of 0.48 um by 417 rows of 3.78 um
-     - 4,964,910
+   * - Core, 6,678 sites of 0.48 um by 424 rows of 3.78 um
+     - 5,137,423
    * - Cells at 53%: 0.53 x core less macros
-     - 731,778
+     - 823,210
    * - Cells after synthesis (first full RTL, 38,691 instances)
      - 639,113
    * - Cells after placement (45,205 instances, with ties, port buffers and
@@ -103,9 +104,8 @@ macros over the core area, and the target is 53%.
      - 688,514
    * - The same with scan flip-flops swapped in and chains stitched
      - 805,212
-   * - Cells after routing and the ECO (50,006 instances with scan, the
-       clock trees, hold buffers and diodes, of a later RTL)
-     - 830,556
+   * - Cells after routing and the ECO at RTL freeze (run s4)
+     - 817,607
 
 The height is fixed by the rows: four SRAM heights, the 3.78 um between rows
 2 and 3, and two bands of equal height. The width then follows from the 2:1
@@ -113,17 +113,16 @@ shape:
 
 .. code-block:: text
 
-   H = 4 * 191.34 + 3.78 + 2 * 403.56 = 1,576.26 um
-   W = 6,562 * 0.48 = 3,149.76 um  (W / H = 2.0)
-   utilization at placement = (688,514 + 1,899,624) / 4,964,910 = 52.1%
-   with scan                = (805,212 + 1,899,624) / 4,964,910 = 54.5%
-   after routing            = (830,556 + 1,899,624) / 4,964,910 = 55.0%
+   H = 4 * 191.34 + 3.78 + 2 * 416.79 = 1,602.72 um  (424 rows)
+   W = 6,678 * 0.48 = 3,205.44 um  (W / H = 2.0)
+   cells for 53% = 0.53 * 5,137,423 - 1,899,624 = 823,210 um2
+   after routing = (817,607 + 1,899,624) / 5,137,423 = 52.9%
 
-The clock tree and hold repair will add to the cell area again, so the
-figure measured after the first routed pass decides the final outline at RTL
-freeze. Each 20 um added to the bands adds 63,000 um2 of core, or about 0.7
-points of utilization, so the bands would grow by about 40 um each to bring a
-final 0.87 mm2 of cells back to 53%.
+On the first outline (6,562 sites by 417 rows, 4,964,910 um2) the first full
+pass routed 842,061 um2 of cells, or 55.2%. The scan isolation of the stream
+inputs then removed most of the hold cells on the input paths, and its first
+routed build on that outline (run i1) had 815,360 um2 of cells. The rows and
+sites above bring that to 53%, and the final layout came to 52.9%.
 
 Pins
 ----

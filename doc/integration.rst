@@ -8,7 +8,7 @@ interface document and the floorplan in the floorplan document.
 Outline and pins
 ----------------
 
-The block is a rectangle of 3,149.76 by 1,576.26 um with its long side east
+The block is a rectangle of 3,205.44 by 1,602.72 um with its long side east
 to west. Signal pins are on Metal2 and Metal3 along the edges:
 
 .. list-table::
@@ -69,6 +69,11 @@ The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their order is
 written by the flow as ``scan_chains.json`` beside the final database. Hold
 ``scan_mode`` high for the whole test and ``scan_en`` high to shift. The TAP
 registers are not on the chains.
+
+In scan the stream data inputs and ``pt_in`` are blocked, so the chains do
+not observe those pins, and the six handshake inputs are seen through
+wrapper registers on the chains. Stuck-at faults on the data pins and the
+pass-through bus are therefore left to the chip's own interconnect test.
 
 The IDCODE value carries a manufacturer field of zero, which the chip's
 integration replaces with its own code. Memory BIST is run through the TAP

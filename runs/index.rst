@@ -488,6 +488,83 @@ kept.
      - \-
      - \-
      - \-
+   * - i1
+     - 2026-12-20
+     - Scan isolation of the stream inputs, outline of f1
+     - route
+     - +0.11 (global route)
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 815,360
+     - 54.7%
+   * - o1
+     - 2026-12-20
+     - Outline of 6,678 sites by 424 rows
+     - route
+     - +0.40 (global route)
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 809,490
+     - 52.7%
+   * - sc3 to sc5
+     - 2026-12-20
+     - Scan stitch: region positions, free port legs, segment moves, chain ends and starts on the main tree
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - s3
+     - 2026-12-20
+     - Whole sign-off of the ECO result of t3c (i1, o1, sc3, ECO antenna repair)
+     - sign-off failed (electrical, clocks, crossings, stale rows)
+     - +0.530
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 817,013
+     - 52.9%
+   * - t4
+     - 2026-12-20
+     - Slew margin, ECO slew repair and hold margin 0.04 ns, chain ends on the main tree
+     - sign-off of slack, electrical, clocks, crossings, antenna, sdc
+     - +0.171
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 816,000
+     - 52.9%
+   * - f2
+     - 2026-12-20
+     - Clean build of commit dbac2f1 with make signoff (stopped)
+     - sign-off, electrical failed on pt_in[66]
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - \-
+   * - f3, s4
+     - 2026-12-20
+     - Clean build of commit 34d8392, RTL freeze, make signoff with --record
+     - sign-off open (sdc)
+     - +0.448
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 817,607
+     - 52.9%
 
 Records
 -------
@@ -509,3 +586,7 @@ Records
 - `Clean build, ECO and whole sign-off (f1, s2) <f1-final-build.rst>`__
 - `Lane count from the counted cells (l1) <l1-lane-count.rst>`__
 - `Delay chains on the ready inputs, taken back (e1) <e1-port-delay-chains.rst>`__
+- `Scan isolation of the stream inputs and the outline (i1, o1) <i1-scan-isolation.rst>`__
+- `Scan hops, chain ends and the old wiring (sc3 to sc5) <sc3-stitch-hops.rst>`__
+- `Whole sign-off of the isolated inputs (t3c, s3, t4) <s3-isolated-signoff.rst>`__
+- `RTL freeze, clean build and whole sign-off (f2, f3, s4) <f3-freeze.rst>`__

@@ -10,59 +10,66 @@ model to the interpolator. It is one flat block on IHP SG13G2 at 120 MHz, with
 ![Routed layout after the ECO](doc/images/layout.png)
 
 **The block is not signed off.** The whole sign-off run of the routed layout
-(run s2) ends in SIGNOFF FAIL on slack, sdc, antenna and record, while 26
-checks pass. Each miss is listed in `signoff/pending` with its figure and
-cause.
+(run s4, from a clean checkout) ends in SIGNOFF OPEN: 28 checks pass and the
+only open check is `sdc`, on the reference of the stream and bus port
+budgets, which `signoff/pending` lists as a limit to settle (see Status).
 
 ## Targets and results
 
-Figures from the clean build f1 of commit `05f834b` and its whole sign-off
-run s2 (see [runs/](runs/index.rst)); later commits change only documents,
-checks and records, not the RTL, constraints or flow. The bench figures come
-from the same sign-off run.
+Figures from the clean build f3 of commit `34d8392` and its whole sign-off
+run s4 (see [runs/](runs/index.rst)), recorded in `runs/signoff.csv`; later
+commits change only documents and records. The bench figures come from the
+same sign-off run, and the own checks from `make signoff` on the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func and bist, slow corner | >= 0 ns | -0.004 ns on 4 `pt_in` endpoints | s2 |
-| Hold, func and bist, every corner | >= 0 ns | met | s2 |
-| Hold, shift and capture | >= 0 ns | -1.223 ns (slow), -0.571 ns (fast), `mdl_ready` and `vec_ready` fan-out | s2 |
-| Port budgets as the locked limits read them | pin edge | counted from the mean arrival; see `signoff/pending` | s2 |
-| Slew, capacitance, fanout, port buffers | Liberty, fanout 8 | met | s2 |
-| Clock trees, port-register skew | 300 ps, 500 ps with macros | 476 ps (mean latency 3.01 ns, all-register skew 1.24 ns) | s2 |
-| Throughput | 480 cycles a block | 451 | bench, s2 |
-| Fit | 40,000 cycles | 10,765 | bench, s2 |
-| BIST through the TAP | 20,000 cycles | 5,253, all 15 macros pass | bench, s2 |
-| Static IR drop, functional workload | 2% a rail | 0.35% (4.2 mV) | s2 |
-| Static IR drop, 1.25 times BIST power | 2% a rail | 1.21% VDD, 1.24% VSS | `make ir-bist` on f1 |
-| Hold cells | 10% of cell area | 7.15% (4,500 cells) | `make hold-area` on f1 |
-| Utilization | 53% | 55.2% routed (cells 0.843 mm2, macros 1.900 mm2) | `make layout-checks` on f1 |
-| Outline | about 2:1 | 3,149.76 x 1,576.26 um (2.0:1) | f1 |
-| Scan | 16 chains, within 2%, hops <= 200 um | 16 chains of 413 or 414, 3 hops of 301 to 360 um | `make scan-checks` on f1 |
-| Scan shift through every chain | all chains | 26,499 shifts, 0 errors | `make scan-shift` on f1 |
-| No unknown control output after reset | four-state | passes on RTL and the final netlist | `make four-state-gate` on f1 |
-| Equivalence, final netlist to RTL | proof | passes (scan_en held at 0) | s2 |
-| Coverage | 90% lines and branches | 99.1% lines, 97.4% branches | s2 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | s2 |
-| Antennas | none | 1 net, ratio 254 against 200 | s2 |
-| DRC and LVS | no marker | both pass (the kit's main DRC rules; its extra rules and density not run) | s2 |
-| Size | about 31,000 placed | 36,506 synthesized, 50,532 placed after routing and the ECO | s2 |
-| Power, functional workload | none set | 106.7 mW at the typical corner | s2 |
+| Setup, every mode, slow corner | >= 0 ns | +0.448 ns (func and bist), +0.309 ns at the ports | s4 |
+| Hold, every mode and corner | >= 0 ns | +0.086 ns (fast corner) | s4 |
+| Port budgets as the locked limits read them | pin edge | counted from the mean arrival; see `signoff/pending` | s4 |
+| Slew, capacitance, fanout, port buffers | Liberty, fanout 8 | met | s4 |
+| Clock trees, port-register skew | 500 ps with macros | 185 ps (mean latency 2.76 ns, all-register skew 1.01 ns, clock slew 53 ps) | s4 |
+| Throughput | 480 cycles a block | 451 | bench, s4 |
+| Fit | 40,000 cycles | 10,765 | bench, s4 |
+| BIST through the TAP | 20,000 cycles | 5,253, all 15 macros pass; passes on the final netlist | bench and gatesim, s4 |
+| Static IR drop, functional workload | 2% a rail | 0.32% VDD, 0.34% VSS | s4 |
+| Static IR drop, 1.25 times BIST power | 2% a rail | 1.16% VDD, 1.21% VSS | `make ir-bist` on f3 |
+| Hold cells | 10% of cell area | 2.82% (1,792 cells) | `make hold-area` on f3 |
+| Utilization | 53% | 52.9% routed (cells 0.818 mm2, macros 1.900 mm2) | s4 |
+| Outline | about 2:1 | 3,205.44 x 1,602.72 um (2.0:1), core and die alike | s4 |
+| Scan | 16 chains, within 2%, hops <= 200 um | 16 chains of 413 or 414, longest hop 149.5 um, one lockup (chain 9) | `make scan-checks` on f3 |
+| Scan shift through every chain | all chains | 26,523 shifts, 0 errors | `make scan-shift` on f3 |
+| No unknown control output after reset | four-state | passes on RTL and the final netlist | `make four-state-gate` on f3 |
+| Equivalence, final netlist to RTL | proof | passes (scan_en held at 0) | s4 |
+| Coverage | 90% lines and branches | 99.1% lines, 97.4% branches | s4 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (survivors in runs/b1) | s4 |
+| Antennas | none | none | s4 |
+| DRC and LVS | no marker | both pass (the kit's 590 main rules; its extra rules and density not run) | s4 |
+| Size | about 31,000 placed | 35,067 synthesized logic cells, 48,835 placed after routing and the ECO | s4 |
+| Power, functional workload | none set | 107.4 mW at the typical corner | s4 |
 
 ## Status
 
 | Milestone | State |
 |---|---|
-| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement | done; placed slow-corner setup +0.55 ns (f1) |
-| First full pass: scan, clock trees, routing, GDS and a whole sign-off run | done as a first pass; the misses above stay open, RTL freeze is not declared |
+| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement | done |
+| First full pass: scan, clock trees, routing, GDS, a whole sign-off run and RTL freeze | done; `make signoff` runs from a clean checkout, SIGNOFF OPEN on `sdc` alone |
 | Cases from the second review of the plan (S1 to S5) | done; each is fixed in the design and covered as `doc/design_review.rst` says |
 
-Open, in order: the scan-mode hold on `mdl_ready` and `vec_ready` (a delay
-chain at their port buffers broke setup, run e1, so a register on each ready
-input comes next), the last 4 ps of setup on `pt_in`, the one
-antenna net, three scan hops over 200 um, 18 buffers left without a load
-by the second scan stitch, the port-budget reference that
-the locked limits imply, and RTL freeze with an outline sized from the
-routed area, which brings utilization back from 55.2% to 53%.
+RTL freeze is declared on the RTL of commit `1d91cbe`, the scan isolation of
+the stream inputs, with the outline measured in f3: core and die 3,205.44 x
+1,602.72 um (5.137 mm2), 6,678 sites by 424 rows, and 52.9% utilization
+after routing and the ECO (runs/f3-freeze.rst). Later RTL changes need a
+reason from a report, a review or a failing test.
+
+Open: the port-budget reference. The locked limits' `*` port entry sets
+`against = "pin"`, and it binds the stream and bus entries as well, while the
+requirements give those as plain budgets and the constraints count them from
+the mean clock arrival at the port registers (2.76 ns at the slow corner), as
+a block's budgets are counted. Counted at the pin edge as written, an east
+output would have 8.333 - 0.25 - 4.2 - 2.76, about 1.1 ns, from its
+register's clock pin to the port. The limits should
+either say `against = "mean"` for the stream and bus entries or state the pin
+reference for them, with a clock plan that goes with it.
 
 ## Building
 
@@ -81,7 +88,8 @@ stage is redone when the content of its inputs changes.
 | `make cases` | the test cases, from the reference model |
 
 The test command is `make ci`; `.ci/run` installs what it needs first. A CI
-run takes about 12 minutes on 15 cores.
+run takes about 17 minutes on 15 cores. `make signoff SIGNOFF_FLAGS=--record`
+also renews `runs/signoff.csv`; from a clean checkout it took 47 minutes on 15 cores (build, sign-off and own checks).
 
 ## Tools
 
