@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported the faults below, each
 with its failing case. A second reading of the plan added the cases S1 to S5.
-Each row names the test or run that covers it, and every one of them has run
-on the present design.
+The scan isolation of the stream inputs, added at RTL freeze, had the same
+review and gave T1 to T4. Each row names the test or run that covers it, and
+every one of them has run on the present design.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +133,39 @@ on the present design.
      - Case ``flat`` over three fields in ``make bench-long`` (every vector
        stays zero); the first rows after each restart in ``test=resets``;
        the model's unit tests of the tie rules.
+   * - T1
+     - With ``scan_mode`` high, a stuck-at fault anywhere from a ``pt_in`` or
+       stream data pin to its blocking gate gives the same capture as the
+       good circuit, and the chip has no other sink for those nets: about
+       1,300 faults over 264 bits cannot be detected.
+     - medium
+     - None yet. Observe-only registers on parity groups of the data bits
+       would recover all but the gate outputs. The integration notes list
+       the faults.
+     - Listed in the integration notes, section Test; the pin-to-register
+       traces of ``pt_in[17]`` and ``cur_data[5]`` in the final netlist.
+   * - T2
+     - The interface document said ``pt_out`` reads zero whenever
+       ``scan_mode`` is high, but with ``scan_en`` high it shows the second
+       stage's chain contents.
+     - low
+     - The text states both cases.
+     - Bench runs (``scan_en`` low, ``pt_out`` zero two cycles after
+       ``scan_mode`` rises) and the scan shift run through every chain.
+   * - T3
+     - The function leg of each handshake input into its wrapper's
+       multiplexer, and ``scan_mode`` stuck at 1 there, are never exercised
+       in test (about 13 faults). These legs carry the tightest function
+       paths (``ref_first`` to ``cur_ready``, +0.365 ns at the slow corner of
+       a base layout).
+     - low
+     - None, as with any input wrapper. The integration notes list them.
+     - Sign-off run s4: ``output_setup/func`` +0.309 ns, ``cur_first`` to
+       ``ref_ready``.
+   * - T4
+     - A misplaced comment label in the top module and an unused layout SDC
+       file.
+     - low
+     - The label moved and the file removed; the synthesized netlist is
+       unchanged.
+     - Synthesis of the changed RTL, byte for byte equal to that of f3.

@@ -70,10 +70,18 @@ written by the flow as ``scan_chains.json`` beside the final database. Hold
 ``scan_mode`` high for the whole test and ``scan_en`` high to shift. The TAP
 registers are not on the chains.
 
-In scan the stream data inputs and ``pt_in`` are blocked, so the chains do
-not observe those pins, and the six handshake inputs are seen through
-wrapper registers on the chains. Stuck-at faults on the data pins and the
-pass-through bus are therefore left to the chip's own interconnect test.
+In scan the stream data inputs and ``pt_in`` are blocked, and the six
+handshake inputs are seen through wrapper registers on the chains. This
+leaves faults that no scan pattern can detect, and the chip cannot reach
+them either, because these nets end in the block:
+
+- the 264 data bits from the pin through the port buffer to the blocking
+  gate, about five collapsed stuck-at faults a bit;
+- the function leg of each handshake input into its wrapper's multiplexer,
+  and ``scan_mode`` stuck at 1 on those multiplexers (about 13 faults).
+
+The remedy is a set of observe-only registers on parity groups of the data
+bits, in the style of the handshake wrappers. It is not built yet.
 
 The IDCODE value carries a manufacturer field of zero, which the chip's
 integration replaces with its own code. Memory BIST is run through the TAP

@@ -329,8 +329,9 @@ Scan (south)
 In function, hold ``scan_mode`` and ``scan_en`` low.
 
 While ``scan_mode`` is high the data inputs ``cur_data``, ``ref_data`` and
-``pt_in`` read as zero, so ``pt_out`` gives zero two cycles later. The
-handshake inputs (``cur_valid``, ``cur_first``, ``ref_valid``, ``ref_first``,
+``pt_in`` read as zero. With ``scan_en`` low, ``pt_out`` therefore gives zero
+from the second capture cycle on; while ``scan_en`` is high it shows the
+second stage's chain contents. The handshake inputs (``cur_valid``, ``cur_first``, ``ref_valid``, ``ref_first``,
 ``vec_ready``, ``mdl_ready``) reach the logic through a wrapper register each,
 which is in a scan chain and captures its pin in every capture cycle. The
 tester drives every port at its pin while the registers are clocked about

@@ -17,9 +17,11 @@ budgets, which `signoff/pending` lists as a limit to settle (see Status).
 ## Targets and results
 
 Figures from the clean build f3 of commit `34d8392` and its whole sign-off
-run s4 (see [runs/](runs/index.rst)), recorded in `runs/signoff.csv`; later
-commits change only documents and records. The bench figures come from the
-same sign-off run, and the own checks from `make signoff` on the same build.
+run s4 (see [runs/](runs/index.rst)), recorded in `runs/signoff.csv`. Later
+commits change documents, records, one comment in the top module and an
+unused SDC file; synthesis of the later RTL gives the same netlist, byte for
+byte. The bench figures come from the same sign-off run, and the own checks
+from `make signoff` on the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,7 +63,13 @@ the stream inputs, with the outline measured in f3: core and die 3,205.44 x
 after routing and the ECO (runs/f3-freeze.rst). Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Open: the port-budget reference. The locked limits' `*` port entry sets
+Open are the port-budget reference and a gap in test coverage. The review
+of the scan isolation (T1 to T4 in `doc/design_review.rst`) found that about
+1,300 stuck-at faults on the 264 blocked data inputs cannot be detected,
+which the integration notes list. Observe-only registers on parity groups of
+those bits would recover them.
+
+The port-budget reference: The locked limits' `*` port entry sets
 `against = "pin"`, and it binds the stream and bus entries as well, while the
 requirements give those as plain budgets and the constraints count them from
 the mean clock arrival at the port registers (2.76 ns at the slow corner), as
