@@ -1,5 +1,5 @@
-Testbench mutants (b1, b2)
-==========================
+Testbench mutants (b1 to b3)
+============================
 
 The sign-off command draws 30 mutants from the whole RTL and 20 from its
 control logic, runs the testbench on each and counts those that some run
@@ -82,3 +82,53 @@ Five mutants survive in b2:
 
 Not checked: the reasons for 29, 90 and 101. b1 and b2 ran on the RTL
 alone, so their figures say nothing about the netlist.
+
+b3: the survivors worked out
+----------------------------
+
+The draw of the frozen RTL (sign-off run s4) numbers its mutants a little
+differently: b2's 24 is 25 there, 29 is caught, and 11, 25, 90 and 101
+survive (28 of 30 and 18 of 20). Each survivor was worked through against
+the specification.
+
+- 11 does change what the ports show. The count of ``copy_wait_q`` goes from
+  4 straight to 1, so the held ring word reaches the pending settings on the
+  fifth ``clk`` edge after the ``ring_update`` edge instead of the seventh.
+  Two synchronizer stages and the four cycles of the update rule put the
+  earliest allowed copy on the sixth edge, and a field that starts on the
+  copy's own edge keeps the older settings. The ring run now sends a third
+  update and starts field 0 exactly on that sixth edge, so field 0 must
+  still run with the case word. It checks that the start falls on that edge
+  and that the update edge is at least 0.5 ns from a ``clk`` edge. With the
+  mutant it fails (``field 0 model word 0: ffff9800, expected ffff8000``).
+- 25 is equivalent. Bit 0 of 2048 is zero, so forcing bit 0 of ``gl_y_q``
+  makes no carry, and the shift right by 12 drops it.
+- 90 cannot change specified behaviour. ``A_DOUT`` changes only at an edge
+  with a read, so once the macro has been read the capture register already
+  holds that word, and an extra load reloads it. Before the first read the
+  register holds a power-up value that nothing uses: the vector store and
+  BIST use a word only after their own read.
+- 101 cannot change specified behaviour. ``model_valid`` has one reader, the
+  search's global candidate step, and the search stays idle from
+  ``field_done`` until the model is sent, because ``fit_busy`` holds it.
+  The early ``model_valid`` only differs in the first fit after a reset or
+  BIST, and nothing reads it before both versions hold 1.
+
+The sign-off command's own proof did not settle 25, 90 or 101 on the whole
+design, so they stay survivors in its count; the arguments above were
+worked by reading, and 25's with a separate proof of the expression. With
+the new step the bench still passes with 451, 10,765 and 5,253 cycles.
+
+b3 ran design, bench, coverage, gatesim and mutants on the frozen RTL with
+this testbench, the netlists of build f3 beside it:
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 66 s
+   PASS  gatesim      14 of 14 items passed, 391 s
+   PASS  mutants      2 of 2 items passed, 546 s
+   figures: bench_block_cycles=451 bench_fit_cycles=10765 bench_bist_cycles=5253
+
+The whole draw now catches 29 of 30 (96.7%) and control 18 of 20 (90%, one
+more proved equivalent). The seven bench runs take 46 s together, over the
+40 s at which the command notes that gatesim and mutants slow down.

@@ -565,6 +565,17 @@ kept.
      - 0
      - 817,607
      - 52.9%
+   * - b3
+     - 2026-12-20
+     - Ring timing check in the bench for mutant 11; design, bench, coverage, gatesim and mutants on the frozen RTL
+     - sign-off of the bench checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -572,7 +583,7 @@ Records
 - `First placement of the real RTL (p1 to p3) <p1-first-placement.rst>`__
 - `Power grid and IR drop (g1 to g4) <g1-power-grid.rst>`__
 - `Fit and solver paths in synthesis (r0, r1) <r1-fit-paths.rst>`__
-- `Testbench mutants (b1, b2) <b1-mutants.rst>`__
+- `Testbench mutants (b1 to b3) <b1-mutants.rst>`__
 - `SRAM capture regions (pd2-1a, pd2-1b) <pd2-01-capture-regions.rst>`__
 - `Pass-through strips, port buffers and diodes (pd2-2 to pd2-5) <pd2-02-pass-strips.rst>`__
 - `Overflow in the reference word assembly (pd2-5 to pd2-8) <pd2-05-word-assembly.rst>`__

@@ -21,7 +21,8 @@ run s4 (see [runs/](runs/index.rst)), recorded in `runs/signoff.csv`. Later
 commits change documents, records, one comment in the top module and an
 unused SDC file; synthesis of the later RTL gives the same netlist, byte for
 byte. The bench figures come from the same sign-off run, and the own checks
-from `make signoff` on the same build.
+from `make signoff` on the same build. The testbench later gained one ring
+timing check; run b3 reran bench, coverage, gatesim and mutants with it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,7 +44,7 @@ from `make signoff` on the same build.
 | No unknown control output after reset | four-state | passes on RTL and the final netlist | `make four-state-gate` on f3 |
 | Equivalence, final netlist to RTL | proof | passes (scan_en held at 0) | s4 |
 | Coverage | 90% lines and branches | 99.1% lines, 97.4% branches | s4 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (survivors in runs/b1) | s4 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 with the ring timing check (28 of 30 in s4); survivors worked out in runs/b1 | b3 |
 | Antennas | none | none | s4 |
 | DRC and LVS | no marker | both pass (the kit's 590 main rules; its extra rules and density not run) | s4 |
 | Size | about 31,000 placed | 35,067 synthesized logic cells, 48,835 placed after routing and the ECO | s4 |
@@ -58,7 +59,8 @@ from `make signoff` on the same build.
 | Cases from the second review of the plan (S1 to S5) | done; each is fixed in the design and covered as `doc/design_review.rst` says |
 
 RTL freeze is declared on the RTL of commit `1d91cbe`, the scan isolation of
-the stream inputs, with the outline measured in f3: core and die 3,205.44 x
+the stream inputs (commit `5c38ffa` later moved one comment), with the
+outline measured in f3: core and die 3,205.44 x
 1,602.72 um (5.137 mm2), 6,678 sites by 424 rows, and 52.9% utilization
 after routing and the ECO (runs/f3-freeze.rst). Later RTL changes need a
 reason from a report, a review or a failing test.
