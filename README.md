@@ -98,7 +98,7 @@ stage is redone when the content of its inputs changes.
 | `make cases` | the test cases, from the reference model |
 
 The test command is `make ci`; `.ci/run` installs what it needs first. A CI
-run takes about 17 minutes on 15 cores. `make signoff SIGNOFF_FLAGS=--record`
+run takes about 12 minutes on 15 cores (17 beside a sign-off run). `make signoff SIGNOFF_FLAGS=--record`
 also renews `runs/signoff.csv`; from a clean checkout it took 47 minutes on 15 cores (build, sign-off and own checks).
 
 ## Tools
