@@ -577,6 +577,18 @@ kept.
      - \-
      - \-
 
+   * - t8
+     - 2026-12-20
+     - Limits with the mean reference for the stream and bus budgets; timing group alone on the layout of f3
+     - sign-off, timing group
+     - +0.309
+     - 0
+     - +0.086
+     - 0
+     - \-
+     - 817,607
+     - 52.9%
+
 Records
 -------
 
@@ -601,3 +613,4 @@ Records
 - `Scan hops, chain ends and the old wiring (sc3 to sc5) <sc3-stitch-hops.rst>`__
 - `Whole sign-off of the isolated inputs (t3c, s3, t4) <s3-isolated-signoff.rst>`__
 - `RTL freeze, clean build and whole sign-off (f2, f3, s4) <f3-freeze.rst>`__
+- `Port budgets from the mean arrival (t8) <t8-port-reference.rst>`__

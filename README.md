@@ -10,9 +10,11 @@ model to the interpolator. It is one flat block on IHP SG13G2 at 120 MHz, with
 ![Routed layout after the ECO](doc/images/layout.png)
 
 **The block is not signed off.** The whole sign-off run of the routed layout
-(run s4, from a clean checkout) ends in SIGNOFF OPEN: 28 checks pass and the
-only open check is `sdc`, on the reference of the stream and bus port
-budgets, which `signoff/pending` lists as a limit to settle (see Status).
+(run s4, from a clean checkout) ended in SIGNOFF OPEN with `sdc` alone open,
+on the reference of the stream and bus port budgets. The limits now count
+those budgets from the mean clock arrival, and the timing group passes on the
+same layout (run t8). The observe registers of the scan review (T1) are being
+added, and the block will be closed again after them.
 
 ## Targets and results
 
@@ -28,7 +30,7 @@ timing check; run b3 reran bench, coverage, gatesim and mutants with it.
 |---|---|---|---|
 | Setup, every mode, slow corner | >= 0 ns | +0.448 ns (func and bist), +0.309 ns at the ports | s4 |
 | Hold, every mode and corner | >= 0 ns | +0.086 ns (fast corner) | s4 |
-| Port budgets as the locked limits read them | pin edge | counted from the mean arrival; see `signoff/pending` | s4 |
+| Port budgets, stream and bus from the mean arrival, others at the pin | 3.3, 4.2, 4.5 ns; 40% of the period | met in func, bist, shift and capture | t8 |
 | Slew, capacitance, fanout, port buffers | Liberty, fanout 8 | met | s4 |
 | Clock trees, port-register skew | 500 ps with macros | 185 ps (mean latency 2.76 ns, all-register skew 1.01 ns, clock slew 53 ps) | s4 |
 | Throughput | 480 cycles a block | 451 | bench, s4 |
@@ -65,21 +67,10 @@ outline measured in f3: core and die 3,205.44 x
 after routing and the ECO (runs/f3-freeze.rst). Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Open are the port-budget reference and a gap in test coverage. The review
-of the scan isolation (T1 to T4 in `doc/design_review.rst`) found that about
-1,300 stuck-at faults on the 264 blocked data inputs cannot be detected,
-which the integration notes list. Observe-only registers on parity groups of
-those bits would recover them.
-
-The port-budget reference: The locked limits' `*` port entry sets
-`against = "pin"`, and it binds the stream and bus entries as well, while the
-requirements give those as plain budgets and the constraints count them from
-the mean clock arrival at the port registers (2.76 ns at the slow corner), as
-a block's budgets are counted. Counted at the pin edge as written, an east
-output would have 8.333 - 0.25 - 4.2 - 2.76, about 1.1 ns, from its
-register's clock pin to the port. The limits should
-either say `against = "mean"` for the stream and bus entries or state the pin
-reference for them, with a clock plan that goes with it.
+Open is a gap in test coverage. The review of the scan isolation (T1 to T4
+in `doc/design_review.rst`) found that about 1,300 stuck-at faults on the 264
+blocked data inputs cannot be detected, which the integration notes list.
+Observe-only registers on parity groups of those bits are the remedy.
 
 ## Building
 
