@@ -24,9 +24,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell
 # Setup and hold are repaired at both corners.
 export CORNERS = slow fast
 
-# Floorplan: 6,678 sites by 424 rows (Floorplan, section Outline)
+# Floorplan: 6,678 sites by 422 rows (Floorplan, section Outline)
+# The core leaves one row free at the north and south edges, since the
+# Metal1 rails of an edge row reach 0.22 um past the row, and so past a
+# die edge that the core shares.
 export DIE_AREA = 0 0 3205.44 1602.72
-export CORE_AREA = 0 0 3205.44 1602.72
+export CORE_AREA = 0 3.78 3205.44 1598.94
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
@@ -36,6 +39,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
+
+# Observe registers and wrapper multiplexers are kept.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_keep.tcl
 
 # Scan flops are swapped in before the grid and stitched by location after
 # the first global placement.

@@ -65,7 +65,7 @@ $(STAMPS)/%.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 R = $(FLOW_RESULTS)
-FLOORPLAN_SCRIPTS = $(addprefix flow/,floorplan_plan.tcl macro_place.tcl tapcell.tcl tracks.tcl \
+FLOORPLAN_SCRIPTS = flow/scan_keep.tcl $(addprefix flow/,floorplan_plan.tcl macro_place.tcl tapcell.tcl tracks.tcl \
   pdn.tcl supply_pins.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix flow/,pins.tcl scan_stitch.tcl pass_buffers.tcl)
 

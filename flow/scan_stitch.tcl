@@ -543,6 +543,70 @@ if {$scan_moves > 0} {
   puts "scan stitch: $scan_moves stray pieces moved to a nearer chain"
 }
 
+# Lone flops
+
+# A flop at the edge of a cut can sit well away from the rest of its group
+# and next to another, which left a hop of 204 um after the final placement.
+# Such a flop changes group, and that group gives back its flop nearest to
+# the first one's group.
+set scan_lone_radius [expr {0.3 * $::scan_hop_limit}]
+set scan_lone_moves 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set moved 0
+  for {set g 0} {$g < $scan_chain_count} {incr g} {
+    foreach id [lindex $scan_groups $g] {
+      if {[lindex $scan_domains $id] != $scan_main_domain} {
+        continue
+      }
+      set rest [scan_remove [lindex $scan_groups $g] [list $id]]
+      set own [scan_nearest $id $rest]
+      if {$own <= $scan_lone_radius} {
+        continue
+      }
+      set best_group -1
+      set best_gap Inf
+      for {set h 0} {$h < $scan_chain_count} {incr h} {
+        if {$h == $g} {
+          continue
+        }
+        set gap [scan_nearest $id [lindex $scan_groups $h]]
+        if {$gap < $best_gap} {
+          set best_gap $gap
+          set best_group $h
+        }
+      }
+      if {$best_group < 0 || $best_gap >= 0.5 * $own} {
+        continue
+      }
+      set back -1
+      set back_gap Inf
+      foreach other [lindex $scan_groups $best_group] {
+        if {[lindex $scan_domains $other] != $scan_main_domain} {
+          continue
+        }
+        set gap [scan_nearest $other $rest]
+        if {$gap < $back_gap} {
+          set back_gap $gap
+          set back $other
+        }
+      }
+      if {$back < 0 || $back_gap > $scan_lone_radius} {
+        continue
+      }
+      lset scan_groups $g [concat $rest [list $back]]
+      lset scan_groups $best_group [concat [scan_remove [lindex $scan_groups $best_group] [list $back]] [list $id]]
+      incr moved
+    }
+  }
+  incr scan_lone_moves $moved
+  if {$moved == 0} {
+    break
+  }
+}
+if {$scan_lone_moves > 0} {
+  puts "scan stitch: $scan_lone_moves lone flops moved to a nearer chain"
+}
+
 # Ports, the chain nearest each pin pair taking it
 
 proc scan_port_location {block name} {

@@ -42,6 +42,8 @@ foreach inst [$scan_block getInsts] {
 set scan_swapped [dict create]
 foreach inst $scan_swap_list {
   set name [$inst getName]
+  # the observe registers' mark from the floorplan ends here
+  $inst setDoNotTouch 0
   set old_master [$inst getMaster]
   set new_master [$scan_db findMaster [dict get $scan_twins [$old_master getName]]]
   if {$new_master == "NULL"} {

@@ -30,7 +30,7 @@ endef
 
 .PHONY: views
 
-views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SDC) $(VIEWS_LIBERTY)
+views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SDC) $(VIEWS_LIBERTY) $(VIEWS_DIR)/insertion_delay.rpt
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
@@ -41,13 +41,17 @@ $(VIEWS_LAYOUT) &: $(VIEWS_RESULTS)/6_final.def flow/views.tcl
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK_DIR)
 	$(call views_run,,layout,$(VIEWS_LAYOUT))
 
-# Constraints of each mode, and those of the flow for the timing models
+# Constraints of each mode, and those of the timing models
 $(VIEWS_DIR)/%.sdc: $(VIEWS_LAYOUT) $(VIEWS_CONSTRAINTS)
 	$(call views_run,VIEWS_MODE=$*,$*,$@)
 
 $(VIEWS_WORK_DIR)/model.sdc: $(VIEWS_LAYOUT) $(VIEWS_CONSTRAINTS)
-	$(call views_run,VIEWS_MODE=flow,flow,$@)
+	$(call views_run,VIEWS_MODE=model,model,$@)
 
 # Timing models, one session for each corner
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_WORK_DIR)/model.sdc
 	$(call views_run,VIEWS_CORNER=$*,$*,$@)
+
+# Clock insertion delay at every corner, for the chip's clock tree
+$(VIEWS_DIR)/insertion_delay.rpt: $(VIEWS_LAYOUT) $(VIEWS_DIR)/func.sdc
+	$(call views_run,VIEWS_INSERTION=1,insertion_delay,$@)

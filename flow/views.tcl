@@ -109,7 +109,7 @@ if {[info exists ::env(VIEWS_CORNER)]} {
   # The speed modes count their port budgets from a reference register.
   # Without a propagated tree the helper falls back to the bare clock, and
   # that must not pass unseen.
-  if {$mode in {func bist flow}} {
+  if {$mode in {func bist model}} {
     set input [open $work/${mode}_written.sdc]
     set text [read $input]
     close $input
@@ -118,14 +118,101 @@ if {[info exists ::env(VIEWS_CORNER)]} {
     }
   }
 
-  # The timing models are written in the flow's mode (function with scan_mode
+  # The timing models are written in their own mode (function with scan_mode
   # and scan_en free), so that the scan ports get arcs as well. The hand-off
   # constraints keep their driving cells but name no corner's library.
-  if {$mode eq "flow"} {
+  if {$mode eq "model"} {
     copy_lines $work/${mode}_written.sdc $work/model.sdc {^set_driving_cell .*} {}
   } else {
     copy_lines $work/${mode}_written.sdc $views/$mode.sdc {^(set_driving_cell .*)-library \S+ } {\1}
   }
+
+} elseif {[info exists ::env(VIEWS_INSERTION)]} {
+  # Clock insertion delay at every corner, for the chip's clock tree
+  # A register's arrival is taken midway between early and late, as the
+  # constraints take it when they pick the register that the port budgets
+  # count from. Only rising-edge registers count, so the clock gates are left
+  # out.
+  set timing_corners [dict keys $corners]
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach library [corner_libraries $corner] {
+      read_liberty -corner $corner $library
+    }
+    read_spef -corner $corner $views/${design}_$corner.spef
+  }
+  check_annotation
+  read_sdc $views/func.sdc
+
+  proc arrival {pin clock corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] \
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+      error "views: no rising arrival of $clock at [get_full_name $pin] in $corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+  }
+
+  proc spread {values} {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+
+  # Registers on paths from the inputs or to the outputs; the walk follows
+  # the arcs that the timer uses, so the constant scan ports reach none.
+  set port_registers {}
+  foreach cell [concat \
+      [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -trace_arcs enabled] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells -trace_arcs enabled]] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+
+  set input [open $views/func.sdc]
+  set text [read $input]
+  close $input
+  set references {}
+  foreach {- clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]* \-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set references $clock $pin 1
+  }
+
+  set report [open $views/insertion_delay.rpt w]
+  puts $report "# Clock insertion delay from the views' netlist, SPEF and function constraints, in ns"
+  puts $report "# clock source corner registers mean min max port_registers port_mean port_min port_max reference_arrival reference"
+  foreach clock [lmap item [all_clocks] { get_name $item }] {
+    set source [join [lmap item [get_property [get_clocks $clock] sources] { get_full_name $item }] ,]
+    set registers [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    if {[llength $registers] == 0} {
+      error "views: $clock reaches no register"
+    }
+    set reference -
+    if {[dict exists $references $clock]} {
+      if {[dict size [dict get $references $clock]] != 1} {
+        error "views: the budgets of $clock count from several registers"
+      }
+      set reference [lindex [dict keys [dict get $references $clock]] 0]
+    }
+    foreach corner $timing_corners {
+      set all {}
+      set ports {}
+      foreach pin $registers {
+        set time [arrival $pin $clock $corner]
+        lappend all $time
+        if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+          lappend ports $time
+        }
+      }
+      if {[llength $ports] == 0} {
+        error "views: no register of $clock is on a port path"
+      }
+      set reference_time -
+      if {$reference ne "-"} {
+        set reference_time [format %.4f [arrival [get_pins $reference] $clock $corner]]
+      }
+      puts $report [format "%s %s %s %d %.4f %.4f %.4f %d %.4f %.4f %.4f %s %s" $clock $source $corner \
+        [llength $all] {*}[spread $all] [llength $ports] {*}[spread $ports] $reference_time $reference]
+    }
+  }
+  close $report
 
 } else {
   # Netlist without fill

@@ -1,0 +1,31 @@
+# Scan cells kept through the layout
+
+set keep_block [ord::get_db_block]
+
+# Nothing reads the observe registers until the scan stitch gives them a
+# chain neighbour, so the floorplan's dead-logic removal would take them and
+# their parity trees. The scan swap clears the mark when it replaces them.
+set observe_count 0
+foreach inst [$keep_block getInsts] {
+  if {[regexp {^u_(cur|ref|pt)_observe[./]parity_q} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr observe_count
+  }
+}
+if {$observe_count != 33} {
+  error "scan keep: found $observe_count observe registers, expected 33"
+}
+
+# The wrapper multiplexers stay as they are, since a repair that rebuilds one
+# into other gates leaves its pin leg open to the timing of the test modes.
+set select_count 0
+foreach inst [$keep_block getInsts] {
+  if {[regexp {^u_stream_wrap[./]g_select} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr select_count
+  }
+}
+if {$select_count != 6} {
+  error "scan keep: found $select_count wrapper multiplexers, expected 6"
+}
+utl::info FLW 60 "$observe_count observe registers and $select_count wrapper multiplexers kept."
