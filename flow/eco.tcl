@@ -90,6 +90,62 @@ foreach inst [$block getInsts] {
 # scan enable net read 3.0 ns of slew against a limit of 2.5 ns.
 repair_design_helper
 
+# Drivers near the slew limit on sign-off's wires
+# Timing leaves the nets of scan_mode and scan_en without slews, since every
+# mode holds them constant, so no repair sees them. One of 2.8 mm on an
+# inverter of drive 1 read 2.57 ns at sign-off, whose slew check counts
+# constant nets too, against the kit's 2.51 ns. With the two ports free for
+# the moment, every driver whose loads read over 80% of that on the extracted
+# wires takes the next drive strength of its cell.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+set_max_transition [expr {0.8 * 2.5074}] [current_design]
+proc stronger_master {name} {
+  if {![regexp {^(.*)_(\d+)$} $name -> base drive]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells */${base}_*] {
+    set other [get_name $cell]
+    if {[regexp "^${base}_(\\d+)\$" $other -> other_drive] && $other_drive > $drive
+        && ($best eq "" || $other_drive < $best_drive)} {
+      set best $other
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+for {set round 0} {$round < 3} {incr round} {
+  with_output_to_variable slew_text { report_check_types -max_slew -violators }
+  set drivers [dict create]
+  foreach {- name} [regexp -all -line -inline {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $slew_text] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      utl::warn FLW 55 "slew report names $name, which is no pin."
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_cells -of_objects $driver] 1
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  foreach cell [dict keys $drivers] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      utl::warn FLW 53 "$name ($master) is near the slew limit and has no stronger cell."
+      continue
+    }
+    replace_cell $cell $stronger
+    [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
+    utl::info FLW 54 "$name sized from $master to $stronger for slew."
+  }
+}
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
 # The flow's hold margin stands for the gap between its extraction and
 # sign-off's. On sign-off's own parasitics, 0.1 ns made the repair insert
 # 1,144 cells for 27 endpoints, so the ECO keeps a smaller one.
