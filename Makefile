@@ -2,7 +2,7 @@
 
 DESIGN = motion_estimator
 BUILD_DIR ?= build
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 CONFIG = signoff/$(DESIGN).toml
 
 .DEFAULT_GOAL := all
@@ -26,7 +26,8 @@ PLACED_ODB = $(R)/3_place.odb
 include tools/equivalence.mk
 
 .PHONY: all cases cases-check model-test bench bench-long signoff-early place-checks place-checks-negative equivalence-negative \
-  layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift ir-bist negative-checks \
+  layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift scan-capture \
+  scan-capture-negative input-faults ir-bist views-check views-check-negative integration-tables negative-checks \
   ci checks signoff
 
 all: gds eco views pictures
@@ -113,6 +114,22 @@ scan-shift: $(FINAL)/6_final.v
 	scripts/scan_shift_sim $(FINAL)/6_final.v --description $(R)/scan_chains.json \
 	  --build $(BUILD)/scan_shift_sim --simulator "$(SCAN_SIMULATOR)"
 
+scan-capture: $(FINAL)/6_final.v
+	scripts/scan_capture_sim $(FINAL)/6_final.v --description $(R)/scan_chains.json \
+	  --build $(BUILD)/scan_capture_sim --simulator "$(SCAN_SIMULATOR)"
+
+# The capture test must fail on a copy with one data pin cut from its parity
+# tree, and only on that pin's observe register.
+scan-capture-negative: $(FINAL)/6_final.v
+	scripts/scan_capture_negative $(FINAL)/6_final.v --description $(R)/scan_chains.json \
+	  --build $(BUILD)/negative/scan_capture --simulator "$(SCAN_SIMULATOR)"
+
+# Stuck-at faults in the cones of the data inputs that scan blocks and of the wrapped handshakes
+input-faults: $(FINAL)/6_final.v
+	mkdir -p $(BUILD)
+	python3 scripts/count_input_faults.py $(FINAL)/6_final.v --json $(BUILD)/input_faults.json \
+	  $(foreach cell,$(SRAM_CELLS),--liberty $(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+
 hold-area: $(FINAL)/6_final.def
 	python3 scripts/check_hold_area.py $(FINAL)/6_final.def
 
@@ -122,6 +139,43 @@ hold-area-negative: $(FINAL)/6_final.def
 
 ir-bist: $(FINAL)/6_final.def
 	IR_DEF=$(FINAL)/6_final.def IR_OUT_DIR=$(BUILD)/ir_bist $(PNR_RUN) scripts/ir_bist.tcl
+
+# Hand-off views against the netlist, the floorplan and the limits, as built by make views
+VIEWS_CHECK = python3 scripts/check_views.py --design $(DESIGN) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)" \
+  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --layer-map $(PLATFORM_DIR)/sg13g2.map
+
+views-check:
+	$(VIEWS_CHECK) $(VIEWS_DIR)
+
+# The same check must fail on a copy of the views with a pin on the wrong
+# layer, TopMetal1 left open and TopMetal2 closed, a budget without its
+# reference, a missing SDC and a Liberty pin renamed, and name each fault.
+NEGATIVE_VIEWS = $(BUILD)/negative/views
+SLOW_VIEWS_LIB = $(DESIGN)_$(firstword $(VIEWS_CORNERS)).lib
+
+views-check-negative:
+	rm -rf $(NEGATIVE_VIEWS)
+	mkdir -p $(NEGATIVE_VIEWS)
+	ln -s $(VIEWS_DIR)/* $(NEGATIVE_VIEWS)/
+	rm $(addprefix $(NEGATIVE_VIEWS)/,$(DESIGN).lef func.sdc capture.sdc $(SLOW_VIEWS_LIB))
+	sed -e '/^  PIN ring_in$$/,/^  END ring_in$$/s/LAYER Metal2/LAYER Metal4/' \
+	  -e 's/^    LAYER TopMetal1 ;$$/    LAYER TopMetal2 ;/' $(VIEWS_DIR)/$(DESIGN).lef > $(NEGATIVE_VIEWS)/$(DESIGN).lef
+	sed -e '/{pt_in\[7\]}/s/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/func.sdc > $(NEGATIVE_VIEWS)/func.sdc
+	sed -e 's/pin("tap_tms")/pin("tap_tmz")/' $(VIEWS_DIR)/$(SLOW_VIEWS_LIB) > $(NEGATIVE_VIEWS)/$(SLOW_VIEWS_LIB)
+	! $(VIEWS_CHECK) $(NEGATIVE_VIEWS) > $(NEGATIVE_VIEWS)/check.log
+	grep -e "error:" -e "check_views:" $(NEGATIVE_VIEWS)/check.log
+	grep -qF "LEF pin ring_in is on Metal4" $(NEGATIVE_VIEWS)/check.log
+	grep -qF "leave part of TopMetal1 open" $(NEGATIVE_VIEWS)/check.log
+	grep -qF "shapes on TopMetal2" $(NEGATIVE_VIEWS)/check.log
+	grep -qF "pt_in[7] counts from the mean arrival, but names no reference" $(NEGATIVE_VIEWS)/check.log
+	grep -qF "capture.sdc is missing" $(NEGATIVE_VIEWS)/check.log
+	grep -qF "$(SLOW_VIEWS_LIB): no pin tap_tms" $(NEGATIVE_VIEWS)/check.log
+
+# Tables for the integration notes, after sign-off and the IR check at BIST power
+integration-tables:
+	python3 scripts/write_integration_tables.py --def $(FINAL)/6_final.def --insertion $(VIEWS_DIR)/insertion_delay.rpt \
+	  --ir-report $(BUILD)/ir_bist/ir_bist.rpt --power-report $(BUILD)/signoff/$(DESIGN)/report.json \
+	  --typical-corner $(filter typ_%,$(VIEWS_CORNERS)) --output doc/generated/integration_tables.rst
 
 negative-checks:
 	BUILD_DIR=$(BUILD) python3 scripts/negative_checks.py
@@ -143,7 +197,8 @@ ci:
 
 # Whole sign-off from a clean checkout
 
-checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift ir-bist
+checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift \
+  scan-capture scan-capture-negative input-faults ir-bist views-check views-check-negative text-views-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
@@ -151,3 +206,6 @@ SIGNOFF_FLAGS ?=
 signoff: all
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks
+
+# Text views of the scan chains and the BIST, from the final layout
+include flow/text_views.mk
