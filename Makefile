@@ -137,6 +137,14 @@ hold-area: $(FINAL)/6_final.def
 hold-area-negative: $(FINAL)/6_final.def
 	! python3 scripts/check_hold_area.py $(FINAL)/6_final.def --limit 1
 
+# Placed instances by class and cell area, beside the synthesized netlist's counts
+.PHONY: census
+census: $(FINAL)/6_final.def $(BLOCK_NETLIST)
+	mkdir -p $(BUILD)
+	python3 scripts/cell_census.py $(FINAL)/6_final.def --netlist $(BLOCK_NETLIST) --json $(BUILD)/census.json \
+	  > $(BUILD)/census.txt
+	cat $(BUILD)/census.txt
+
 ir-bist: $(FINAL)/6_final.def
 	IR_DEF=$(FINAL)/6_final.def IR_OUT_DIR=$(BUILD)/ir_bist $(PNR_RUN) scripts/ir_bist.tcl
 
