@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported the faults below, each
 with its failing case. A second reading of the plan added the cases S1 to S5.
 The scan isolation of the stream inputs, added at RTL freeze, had the same
-review and gave T1 to T4. Each row names the test or run that covers it, and
-every one of them has run on the present design.
+review and gave T1 to T4. The observe registers that T1 asked for were
+reviewed by a reviewer who had no part in them, from the requirements, the
+specification and the change alone, and gave U1 to U13. Each row names the
+test or run that covers it, and every one of them has run on the present
+design.
 
 .. list-table::
    :header-rows: 1
@@ -136,14 +139,16 @@ every one of them has run on the present design.
    * - T1
      - With ``scan_mode`` high, a stuck-at fault anywhere from a ``pt_in`` or
        stream data pin to its blocking gate gives the same capture as the
-       good circuit, and the chip has no other sink for those nets: about
-       1,300 faults over 264 bits cannot be detected.
+       good circuit, and the chip has no other sink for those nets. The
+       structural count of the final netlist of f3 gives 2,427 undetectable
+       pin faults over the 264 bits (528 once equivalent faults merge).
      - medium
-     - None yet. Observe-only registers on parity groups of the data bits
-       would recover all but the gate outputs. The integration notes list
-       the faults.
-     - Listed in the integration notes, section Test; the pin-to-register
-       traces of ``pt_in[17]`` and ``cur_data[5]`` in the final netlist.
+     - Observe registers: 33, each the parity of eight data pins, captured
+       in scan and stitched into the chains. 804 pin faults remain
+       undetectable, all on the blocking gates (U3).
+     - ``make scan-capture`` on the final netlist (265 patterns, 0 errors)
+       and its negative copy; ``make input-faults`` before and after, in the
+       integration notes.
    * - T2
      - The interface document said ``pt_out`` reads zero whenever
        ``scan_mode`` is high, but with ``scan_en`` high it shows the second
@@ -167,5 +172,101 @@ every one of them has run on the present design.
        file.
      - low
      - The label moved and the file removed; the synthesized netlist is
-       unchanged.
-     - Synthesis of the changed RTL, byte for byte equal to that of f3.
+       unchanged. The file was in fact read by the timing models of the
+       views, so ``make views`` failed until it came back as
+       ``constraints/model.sdc``.
+     - Synthesis of the changed RTL, byte for byte equal to that of f3;
+       ``make views`` and ``make views-check`` on build o6.
+   * - U1
+     - Nothing reads the observe registers before the scan stitch, so the
+       floorplan's dead-logic removal takes them and their parity trees.
+     - high
+     - A floorplan hook marks the 33 registers until the scan swap.
+     - Build o1 lost them (297 cells); o2 to o6 keep them, and the chain
+       description holds 33 (``make scan-capture`` fails on a description
+       without them).
+   * - U2
+     - The tester's pin edge meets 33 new endpoints in shift and capture,
+       and hold repair might add delay on each pin rather than on each
+       register, or before the fork on the function leg.
+     - medium
+     - None needed. The repair puts the hold delay between each parity tree
+       and its register (184 cells before the 33 registers in build o6).
+     - Sign-off run s7: hold in shift and capture met at every corner;
+       function port budgets met; hold cells 3.48% of cell area.
+   * - U3
+     - The gain is smaller than "about 1,300": the blocking gates' inputs
+       and outputs stay undetectable, and the handshake multiplexers keep
+       their function legs.
+     - medium
+     - The remaining faults are counted and listed, with the way they were
+       counted.
+     - ``make input-faults``: 2,427 to 804 undetectable pin faults on the
+       data pins, 528 merged classes before and after, 12 on the handshakes.
+   * - U4
+     - Nothing in the function reads ``parity_q``, so mutants there would
+       survive the bench.
+     - medium
+     - Sign-off's proof replaces a mutant that changes no output; the
+       capture test checks the registers at gate level.
+     - Sign-off run s7: mutants 28 of 30 and 18 of 20, none in
+       ``me_scan_observe``; ``make scan-capture``.
+   * - U5
+     - The 17 ``pt_in`` parity trees draw 136 branches out of the
+       pass-through strips, which may crowd the channel mouths and lengthen
+       the 4.5 ns input paths.
+     - medium
+     - None needed.
+     - Build o6: routed with no router violation; sign-off run s7 meets
+       every ``pt_in`` budget in function.
+   * - U6
+     - Each data pin's load grows from about 2.5 fF to 8 fF, and the
+       ``cur_data`` and ``ref_data`` pins are not placed in index order, so a
+       group may span its band.
+     - low
+     - None needed.
+     - Sign-off run s7: ``cur_data`` and ``ref_data`` budgets met at the slow
+       corner.
+   * - U7
+     - The parity trees toggle with the data in function and the registers
+       are clocked with 0 at their inputs.
+     - low
+     - None; the estimate is under 1 mW.
+     - Sign-off run s7: 108.0 mW at the functional workload, against
+       107.4 mW in s4.
+   * - U8
+     - The registers have no reset, so they hold X until the first capture.
+     - low
+     - None; they drive nothing but the chains.
+     - ``make four-state-gate`` on the final netlist; ``make scan-capture``
+       drives every data pin.
+   * - U9
+     - The equivalence proof with ``scan_en`` low cannot see the registers.
+     - low
+     - Their presence is checked by the capture test.
+     - ``make scan-capture`` fails on a chain description without them.
+   * - U10
+     - 33 more registers change the chains: balance, hops and the chain
+       description.
+     - low
+     - The chains are stitched again by placement.
+     - ``make scan-checks`` on build o6: 16 chains of 415 or 416, longest hop
+       139.5 um; ``make scan-shift``: 26,655 shifts, 0 errors.
+   * - U11
+     - The interface document and the specification's units table did not
+       name the observe registers or the wrappers.
+     - low
+     - Both added, with a table of the registers and their pins.
+     - The interface document, section Scan; the specification, section
+       Units.
+   * - U12
+     - The parameter name ``GROUP`` reads like an index, and the comments
+       said more than they needed.
+     - low
+     - Renamed ``GROUP_SIZE``; comments cut.
+     - ``rtl/me_scan_observe.sv``.
+   * - U13
+     - The new file was not yet tracked when the design file listed it.
+     - low
+     - Committed with the change.
+     - The CI run from a fresh clone.

@@ -93,10 +93,12 @@ RTL freeze from the routed area of the first full pass.
      - 1,501,024
    * - 5 x ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um
      - 398,600
-   * - Core, 6,678 sites of 0.48 um by 424 rows of 3.78 um
+   * - Die, 3,205.44 x 1,602.72 um, frozen at RTL freeze
      - 5,137,423
+   * - Core, 6,678 sites of 0.48 um by 422 rows of 3.78 um
+     - 5,113,190
    * - Cells at 53%: 0.53 x core less macros
-     - 823,210
+     - 810,367
    * - Cells after synthesis (first full RTL, 38,691 instances)
      - 639,113
    * - Cells after placement (45,205 instances, with ties, port buffers and
@@ -106,6 +108,8 @@ RTL freeze from the routed area of the first full pass.
      - 805,212
    * - Cells after routing and the ECO at RTL freeze (run s4)
      - 817,607
+   * - The same with the observe registers, on the core of 422 rows (run s7)
+     - 825,666
 
 The height is fixed by the rows: four SRAM heights, the 3.78 um between rows
 2 and 3, and two bands of equal height. The width then follows from the 2:1
@@ -115,14 +119,29 @@ shape:
 
    H = 4 * 191.34 + 3.78 + 2 * 416.79 = 1,602.72 um  (424 rows)
    W = 6,678 * 0.48 = 3,205.44 um  (W / H = 2.0)
-   cells for 53% = 0.53 * 5,137,423 - 1,899,624 = 823,210 um2
-   after routing = (817,607 + 1,899,624) / 5,137,423 = 52.9%
+
+That outline was frozen at RTL freeze with the core equal to the die. The
+Metal1 rails of the first and last rows then reached 0.22 um past the north
+and south edges, so the core now leaves one row free at each of those edges,
+and 422 rows remain (the die is unchanged):
+
+.. code-block:: text
+
+   core = 6,678 * 0.48 x 422 * 3.78 = 3,205.44 x 1,595.16 um = 5,113,190 um2
+   cells for 53% = 0.53 * 5,113,190 - 1,899,624 = 810,367 um2
+   after routing = (825,666 + 1,899,624) / 5,113,190 = 53.3%  (run s7)
+
+The wells of the cells at the ends of the rows reach 0.24 um past the west
+and east edges, because the core keeps the die's width. A trial with one site
+free at each of those edges moved the west SRAMs off the pass-through tracks
+and left a short on Metal5, so the integration notes list the wells instead.
 
 On the first outline (6,562 sites by 417 rows, 4,964,910 um2) the first full
 pass routed 842,061 um2 of cells, or 55.2%. The scan isolation of the stream
 inputs then removed most of the hold cells on the input paths, and its first
 routed build on that outline (run i1) had 815,360 um2 of cells. The rows and
-sites above bring that to 53%, and the final layout came to 52.9%.
+sites above brought that to 53%, and the layout at RTL freeze came to 52.9%.
+The observe registers and the two rows given up add 0.4 points.
 
 Pins
 ----
@@ -236,29 +255,32 @@ is more than its function budget leaves (8.33 ns less the 4.5 ns input
 delay, setup and uncertainty). Without that balancing the gated flops come
 about 0.6 ns after the others, which the reads into them can afford.
 
-.. list-table:: Clock arrival at the registers after routing, without derates
+.. list-table:: Clock arrival at the rising-edge registers after routing and the ECO, without derates (views of build o6)
    :header-rows: 1
 
    * - Clock
-     - Sinks
-     - Tree buffers
+     - Registers
      - Slow corner (ns)
+     - Typical corner (ns)
      - Fast corner (ns)
    * - ``clk``
-     - 6,438
-     - 1,334
-     - 1.83 to 3.02
-     - 0.80 to 1.30
+     - 6,625
+     - 2.43 to 3.53, mean 2.64
+     - 1.54 to 2.21, mean 1.66
+     - 1.05 to 1.48, mean 1.13
    * - ``ring_clk``
      - 44
-     - 43
-     - 1.29 to 1.30
-     - 0.55 to 0.56
+     - 0.348 to 0.353
+     - 0.217 to 0.224
+     - 0.145 to 0.153
    * - ``tck``
-     - 79
-     - 22
-     - 0.49 to 0.50
-     - 0.22 to 0.23
+     - 77
+     - 1.010 to 1.025
+     - 0.635 to 0.650
+     - 0.421 to 0.440
+
+The clock tree has 1,763 buffers and inverters besides the 30 SRAM clock
+gates (census of build o6).
 
 The spread of ``clk`` is the gated capture flops. A scan chain that starts
 or ends at a capture flop makes it a port register, which sign-off holds

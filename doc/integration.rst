@@ -33,9 +33,16 @@ Supply
 
 Each rail has five supply pins, TopMetal1 bars of 196 by 20 um along the
 north and south edges, alternating between the edges. The chip's TopMetal2
-taps must land on all ten. The block's own static drop at 1.25 times its BIST
-power is given in the power document, and it must be added to the chip grid's
-drop down to these pins. ``VDDARRAY!`` of every SRAM is tied to ``VDD``.
+taps must land on all ten; their positions and the current of each are in
+the tables at the end. The currents are taken at 1.25 times the greater of
+the functional estimate and the power with every SRAM in BIST, which is the
+larger. ``VDDARRAY!`` of every SRAM is tied to ``VDD``.
+
+The static drop of the block's own grid from these pins to its cells, at that
+power, is given at the end too. The chip grid's drop down to the pins adds to
+it, and the two together must stay within 2% of the supply, so the chip's
+share is what the table leaves. TopMetal2 is kept free over the whole block
+for the chip's taps and wiring.
 
 Timing at the ports
 -------------------
@@ -45,6 +52,19 @@ registers, as the constraints state. West stream ports have 3.3 ns outside
 the block each way, east ports 4.2 ns, and the pass-through bus 4.5 ns in and
 out. The ring and TAP ports have 40% of their own periods outside. In scan
 shift and capture every port has 40% of the 40 ns tester period.
+
+The reference of the ``clk`` budgets is one register whose arrival is
+nearest the mean arrival of all registers; its name and the insertion delay
+of each clock at the three corners are in the tables at the end, so that the
+chip's tree can balance to them. The mode SDC files in the views state the
+budgets against that register (``-reference_pin``), which the chip can time
+with the block's netlist and SPEF.
+
+The Liberty models hold the function with ``scan_mode`` and ``scan_en``
+free: every port has its arcs or checks against its clock, timed from the
+final netlist and the corner's parasitics. They do not hold the budgets as
+numbers (those are in the SDC files), the test modes' case analysis, the
+crossings between the three clocks, or the internal hold margins.
 
 Note that while the block waits for a field, ``cur_ready`` and ``ref_ready``
 depend in the same cycle on the other stream's ``valid`` and ``first``. This
@@ -57,40 +77,138 @@ Clocks and resets
 
 ``clk``, ``ring_clk`` and ``tap_tck`` are asynchronous to each other and need
 no phase relation. All crossings inside the block go through two-stage
-synchronizers. In scan shift and capture the tester must drive ``clk`` and
-``ring_clk`` from one source, because chains pass from one to the other
-through a lockup latch. Each reset may be asserted asynchronously; its
-release is synchronized inside.
+synchronizers. Each reset may be asserted asynchronously; its release is
+synchronized inside.
+
+After power-up, hold ``rst_n`` low for at least 4 ``clk`` cycles and
+``ring_rst_n`` low for at least 4 ``ring_clk`` cycles, with the clocks
+running, and ``tap_trst_n`` low once (or five TCK cycles with TMS high). The
+resets need no order among themselves: a ring reset alone never changes the
+core's settings, and a core reset alone takes the last settings that the ring
+made. Load the settings ring after both are released.
 
 Test
 ----
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their order is
-written by the flow as ``scan_chains.json`` beside the final database. Hold
-``scan_mode`` high for the whole test and ``scan_en`` high to shift. The TAP
-registers are not on the chains.
+The modes are entered from the ports alone:
 
-In scan the stream data inputs and ``pt_in`` are blocked, and the six
-handshake inputs are seen through wrapper registers on the chains. This
-leaves faults that no scan pattern can detect, and the chip cannot reach
-them either, because these nets end in the block:
+.. list-table::
+   :header-rows: 1
 
-- the 264 data bits from the pin through the port buffer to the blocking
-  gate, about five collapsed stuck-at faults a bit;
-- the function leg of each handshake input into its wrapper's multiplexer,
-  and ``scan_mode`` stuck at 1 on those multiplexers (about 13 faults).
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - Function
+     - 0
+     - 0
+     - ``clk`` 120 MHz, ``ring_clk`` 25 MHz, ``tap_tck`` up to 20 MHz
+   * - BIST
+     - 0
+     - 0
+     - as function; started and read through the TAP
+   * - Scan shift
+     - 1
+     - 1
+     - ``clk`` and ``ring_clk`` from one tester source, 25 MHz
+   * - Scan capture
+     - 1
+     - 0
+     - as shift
 
-The remedy is a set of observe-only registers on parity groups of the data
-bits, in the style of the handshake wrappers. It is not built yet.
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their order,
+with the lockup latch and the observe registers marked, is in the scan chain
+view (``doc/views/scan_chains.txt``), which make writes from the final
+layout. The TAP registers are not on the chains. Chain 9 passes from
+``clk`` to ``ring_clk`` through its lockup latch, which is why the two clocks
+must come from one source in scan.
 
+Memory BIST is run through the TAP with the BIST_RUN and BIST_STATUS
+instructions, in 5,253 ``clk`` cycles. The BIST view (``doc/views/bist.txt``)
+gives the TAP sequence, one TCK cycle a line, with the TDO of a passing part.
 The IDCODE value carries a manufacturer field of zero, which the chip's
-integration replaces with its own code. Memory BIST is run through the TAP
-with the BIST_RUN and BIST_STATUS instructions, in about 5,300 ``clk`` cycles.
+integration replaces with its own code.
+
+In scan the stream data inputs and ``pt_in`` are blocked (the logic reads
+zero), and the six handshake inputs are seen through wrapper registers on
+the chains. The 33 observe registers capture the parity of eight data pins
+each, so the chip's wires into those pins and their port buffers are tested
+too. A pattern must drive all 264 data pins, and a stuck pin flips its
+group's captured bit. The gate-level capture run of ``make scan-capture``
+flips each pin alone and sees its bit flip.
+
+Some stuck-at faults stay undetectable. ``make input-faults`` counts them
+structurally on the final netlist: with ``scan_mode`` at 1 and ``scan_en`` at
+0 propagated as constants, every cell pin in the cone of each pin up to the
+first register or blocking gate gets a stuck-at-0 and a stuck-at-1 fault,
+and a fault counts as detectable if its site can take the other value and a
+sensitized path leads to a register's data input. The cones are trees.
+
+.. list-table:: Undetectable stuck-at faults in the input cones
+   :header-rows: 1
+
+   * - Pins
+     - Before the observe registers (build f3)
+     - With them (build o6)
+   * - 264 data pins, pin faults
+     - 2,427 of 2,692
+     - 804 of 4,996
+   * - 264 data pins, equivalent faults merged
+     - 528
+     - 528
+   * - 6 handshake pins
+     - 12
+     - 12
+
+What remains is the blocking gate of each data pin (its data input stuck at
+either value, and its output stuck at its own constant) and the function leg
+of each handshake multiplexer. Both exist only to keep the tester's pin
+timing away from the function, and no scan pattern can reach them.
 
 Hand-off views
 --------------
 
 ``make views`` writes the GDS, LEF, Liberty (slow, typical and fast), the
-final netlist, SPEF, the four mode SDC files and the scan chain description
-(``scan_chains.json``) into ``build/views``. The
-Liberty views are written with one corner loaded at a time.
+final netlist with the scan chains, SPEF at the three corners, the four mode
+SDC files, the chain description (``scan_chains.json``), the clock insertion
+report and the two text views into ``build/views``. The Liberty views are
+written with one corner loaded at a time. The LEF has the signal pins on
+their edges and layers, the ten TopMetal1 supply pins, obstructions over
+Metal1 to TopMetal1 and nothing on TopMetal2. ``make views-check`` checks
+these properties.
+
+Pass-through bus
+----------------
+
+``pt_out[i]`` gives ``pt_in[i]`` two ``clk`` cycles later, through two
+register stages in the middle of the block. The bus has no reset and no
+handshake, and each pin pair shares a Metal5 track, so the chip's bus runs
+straight through the block at the height of the two middle SRAM rows.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Reason
+   * - The wells of the cells at the row ends reach 0.24 um past the west
+       and east edges (NWell; pSD 0.07 um).
+     - The core keeps the die's width; a site left free at those edges moved
+       the west SRAMs off the pass-through tracks (build o5, a short on
+       Metal5). The chip keeps its own well spacing to the block's edges.
+   * - The faults in the table above stay undetectable.
+     - They sit on the gates that keep the tester's pin timing away from
+       the function.
+   * - The timing models hold no test mode and no crossing.
+     - They are written for the function; the SDC files carry the rest.
+   * - The IDCODE manufacturer field is zero.
+     - The chip's code is not known to the block.
+   * - The kit's density rules were not run.
+     - The flow draws no metal fill; the chip's fill covers the block.
+
+Pin map, supply taps and insertion delays
+-----------------------------------------
+
+.. include:: generated/integration_tables.rst

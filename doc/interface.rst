@@ -261,8 +261,11 @@ TAP (south)
      - out
      - High in Shift-DR and Shift-IR, when ``tap_tdo`` is driven.
 
-The instruction register is 4 bits long. Capture-IR loads ``0001``.
-Test-Logic-Reset selects IDCODE.
+The instruction register is 4 bits long. ``tap_trst_n`` and the
+Test-Logic-Reset state set it to ``0001`` (IDCODE), and Capture-IR loads
+``0001``, so an IR scan shifts out 1, 0, 0, 0. Instructions and data shift
+LSB first: ``tap_tdi`` enters the top bit of the selected register and
+``tap_tdo`` shows bit 0.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -270,22 +273,54 @@ Test-Logic-Reset selects IDCODE.
    * - Code
      - Name
      - Data register
+     - Length
+     - Capture-DR loads
+     - Update-DR
    * - ``0001``
      - IDCODE
-     - 32 bits, ``0x14D45001`` (version 1, part ``0x4D45``, manufacturer
-       field 0, which the chip's integration sets).
+     - identification
+     - 32
+     - ``0x14D45001``
+     - no effect
    * - ``0100``
      - BIST_RUN
-     - 1 bit. Update-DR loads the shifted bit into the run level; Capture-DR
-       loads the present level.
+     - BIST run level
+     - 1
+     - the present run level
+     - loads the shifted bit into the run level
    * - ``0101``
      - BIST_STATUS
-     - 16 bits, read only: ``[0]`` done, ``[15:1]`` fail flags of the
-       macros in the order ``u_ref_bank0..5``, ``u_cur_bank0..3``,
-       ``u_vec_bank0..3``, ``u_hist_bank``.
-   * - ``1111`` and all others
+     - BIST status, read only
+     - 16
+     - ``[0]`` done, ``[15:1]`` the fail flags of ``u_ref_bank0`` to
+       ``u_ref_bank5``, ``u_cur_bank0`` to ``u_cur_bank3``, ``u_vec_bank0``
+       to ``u_vec_bank3`` and ``u_hist_bank``, in that order
+     - no effect
+   * - ``1111`` and every other code
      - BYPASS
-     - 1 bit, captures 0.
+     - bypass
+     - 1
+     - 0
+     - no effect
+
+.. list-table:: IDCODE fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - ``[31:28]``
+     - version
+     - ``0x1``
+   * - ``[27:12]``
+     - part number
+     - ``0x4D45``
+   * - ``[11:1]``
+     - manufacturer identity
+     - ``0x000``, which the chip's integration replaces with its own code
+   * - ``[0]``
+     - fixed by IEEE 1149.1
+     - 1
 
 BIST run. The run level lives in ``tap_tck`` and is cleared in
 Test-Logic-Reset and by ``tap_trst_n``. The core sees it through a
@@ -302,6 +337,11 @@ Each fail flag is set when a read of its macro returns a wrong word, and is
 cleared when a run starts and by ``rst_n``. Read the flags only when ``done`` is set; before
 that they may change. A run takes 5,133 cycles of ``clk`` from the synchronized run level to ``done``
 (:ref:`bist-timing` in the specification).
+
+The BIST view ``doc/views/bist.txt``, which make writes from the RTL and the
+testbench's BIST run, gives the TAP sequence that starts a run, polls
+``done`` and reads the flags, one TCK cycle a line, with the TDO of a passing
+part: the last status scan shifts out 1 and then 15 zeros (status ``0x0001``).
 
 Scan (south)
 ------------
@@ -331,12 +371,37 @@ In function, hold ``scan_mode`` and ``scan_en`` low.
 While ``scan_mode`` is high the data inputs ``cur_data``, ``ref_data`` and
 ``pt_in`` read as zero. With ``scan_en`` low, ``pt_out`` therefore gives zero
 from the second capture cycle on; while ``scan_en`` is high it shows the
-second stage's chain contents. The handshake inputs (``cur_valid``, ``cur_first``, ``ref_valid``, ``ref_first``,
-``vec_ready``, ``mdl_ready``) reach the logic through a wrapper register each,
-which is in a scan chain and captures its pin in every capture cycle. The
-tester drives every port at its pin while the registers are clocked about
-3 ns later, so without the isolation each of these inputs would need that
-much hold delay, more than its function budget leaves.
+second stage's chain contents. The handshake inputs (``cur_valid``,
+``cur_first``, ``ref_valid``, ``ref_first``, ``vec_ready``, ``mdl_ready``)
+reach the logic through a wrapper register each, which is in a scan chain and
+captures its pin in every capture cycle. The tester drives every port at its
+pin while the registers are clocked about 3 ns later, so without the
+isolation each of these inputs would need that much hold delay, more than its
+function budget leaves.
+
+So that the blocked data pins are still tested, 33 observe registers sit on
+the chains beside them. Each takes the parity of eight pins of consecutive index in
+every capture cycle and holds 0 in function. Nothing else reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Pins
+     - Captured value
+   * - ``u_cur_observe.parity_q[g]``, g = 0 to 7
+     - ``cur_data[8g+7:8g]``
+     - XOR of the eight pins
+   * - ``u_ref_observe.parity_q[g]``, g = 0 to 7
+     - ``ref_data[8g+7:8g]``
+     - XOR of the eight pins
+   * - ``u_pt_observe.parity_q[g]``, g = 0 to 16
+     - ``pt_in[8g+7:8g]``
+     - XOR of the eight pins
+
+A pattern sets the data pins with the other inputs, and a stuck pin then
+flips its group's captured bit. The scan chain view (``doc/views/scan_chains.txt``)
+marks each observe register at its place in its chain.
 
 Where requests meet
 -------------------

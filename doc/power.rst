@@ -48,14 +48,16 @@ would have to fit between the stack pads of two rails, and with a TopMetal1
 strap of each net every 60 um the rails carry the local current well
 enough.
 
-The pins sit at ten places spread evenly along the width, at one twentieth
-of it and then every tenth. The rails alternate from place to place, and
-each rail alternates between the north and south edges:
+The pins are planned at ten places spread evenly along the width, at one
+twentieth of it and then every tenth, and each is centred on the four
+TopMetal1 straps of its net nearest its place. The rails alternate from place
+to place, and each rail alternates between the north and south edges. The
+centres in the final layout (build o6):
 
 .. code-block:: text
 
    place   1    2    3    4    5    6    7    8    9    10
-   x (um)  157  472  787  1102 1417 1732 2047 2362 2677 2992
+   x (um)  140  470  800  1130 1460 1790 2060 2390 2720 3050
    rail    VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS
    edge    N    S    S    N    N    S    S    N    N    S
 

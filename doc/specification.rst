@@ -355,6 +355,10 @@ Units
      - March C- on all 15 macros through their BIST ports
    * - ``me_pass``
      - Two register stages of the 136-bit pass-through bus
+   * - ``me_scan_wrap``
+     - Scan wrapper registers and kit multiplexers of the six handshake inputs
+   * - ``me_scan_observe``
+     - Observe registers on parity groups of the data pins that scan blocks
    * - ``me_sram_512x64``, ``me_sram_512x32``, ``me_clock_gate``, ``me_sync``
      - Wrappers of the macros, clock gate and synchronizer
 
