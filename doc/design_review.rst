@@ -182,7 +182,7 @@ design.
        floorplan's dead-logic removal takes them and their parity trees.
      - high
      - A floorplan hook marks the 33 registers until the scan swap.
-     - Build o1 lost them (297 cells); o2 to o6 keep them, and the chain
+     - Build o1b lost them (297 cells); o2 to o6 keep them, and the chain
        description holds 33 (``make scan-capture`` fails on a description
        without them).
    * - U2

@@ -1,15 +1,17 @@
-Observe registers and closure (o1 to o6, s5 to s7)
-==================================================
+Observe registers and closure (o1b to o6, s5 to s7)
+===================================================
 
 The observe registers of review T1 went in after RTL freeze: three
 ``me_scan_observe`` blocks, 33 registers in all, each taking the parity of
 eight data pins in capture. Four builds took them to a closed layout. Each
 was built from synthesis at 8 threads, in a scratch folder.
 
-o1: registers gone at the floorplan
------------------------------------
+o1b: registers gone at the floorplan
+------------------------------------
 
-Synthesis kept the 33 registers (its keep attribute), but the floorplan's
+The first build (o1b; the commit that mended it calls it o1, a name that the
+outline run of record i1 already has) kept the 33 registers through
+synthesis (their keep attribute), but the floorplan's
 dead-logic removal took them with their parity trees, since nothing reads
 them before the scan stitch::
 
@@ -78,8 +80,16 @@ integration notes.
 o6 and its sign-off run s7
 --------------------------
 
-o6 is o3 with the new ECO. s7 passed every check that it ran (see the table
-of runs for the figures).
+o6 is o3 with the new ECO. Its whole sign-off run s7 ended in SIGNOFF PASS,
+30 checks passing and four with nothing to judge::
+
+    figures: ... setup_slack_ns=0.26054 hold_slack_ns=0.085383 timed_endpoints=58088 ...
+    SIGNOFF PASS motion_estimator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks all passed on o6 (``make views`` and ``make checks``), but for
+the check of the committed text views, which still held those of o3 and were
+then written again from o6. The release build f4 of a clean checkout gave the
+layout of o6, byte for byte (record f4).
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +127,8 @@ of runs for the figures).
      - 3.48%
      - 53.3%
    * - o6
-     - see s7
-     - see s7
+     - +0.261
+     - +0.085
      - met
      - 139.5 um
      - 6,654

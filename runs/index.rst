@@ -589,6 +589,62 @@ kept.
      - 817,607
      - 52.9%
 
+   * - o1b
+     - 2026-12-20
+     - Observe registers on the data inputs (33), first build
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - o2, s5
+     - 2026-12-20
+     - Observe registers kept through the floorplan; sign-off stopped after timing
+     - sign-off, failed setup and hold
+     - -0.301
+     - -0.963
+     - -0.046
+     - 0
+     - 0
+     - \-
+     - \-
+   * - o3, s6
+     - 2026-12-20
+     - Kit multiplexers in the handshake wrappers, lone flops regrouped, core of 422 rows
+     - sign-off, failed slew
+     - +0.261
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 825,663
+     - 53.3%
+   * - o5
+     - 2026-12-20
+     - Trial: one site free at the west and east edges
+     - route, one short
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1
+     - \-
+     - \-
+   * - o6, s7
+     - 2026-12-20
+     - ECO sizes drivers near the slew limit on sign-off's wires
+     - sign-off, PASS
+     - +0.261
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 825,666
+     - 53.3%
+
 Records
 -------
 
@@ -614,3 +670,5 @@ Records
 - `Whole sign-off of the isolated inputs (t3c, s3, t4) <s3-isolated-signoff.rst>`__
 - `RTL freeze, clean build and whole sign-off (f2, f3, s4) <f3-freeze.rst>`__
 - `Port budgets from the mean arrival (t8) <t8-port-reference.rst>`__
+- `Observe registers and closure (o1b to o6, s5 to s7) <c1-observe-closure.rst>`__
+- `Cell census of the release layout (n1) <n1-census.rst>`__
