@@ -1,5 +1,5 @@
-Testbench mutants (b1 to b3)
-============================
+Testbench mutants (b1 to b3, s6, s7)
+====================================
 
 The sign-off command draws 30 mutants from the whole RTL and 20 from its
 control logic, runs the testbench on each and counts those that some run
@@ -132,3 +132,21 @@ this testbench, the netlists of build f3 beside it:
 The whole draw now catches 29 of 30 (96.7%) and control 18 of 20 (90%, one
 more proved equivalent). The seven bench runs take 46 s together, over the
 40 s at which the command notes that gatesim and mutants slow down.
+
+The observe registers and the kit multiplexers in the handshake wrappers
+changed the text of ``me_scan_wrap``, and the draw of sign-off run s6 held a
+new survivor there:
+
+.. code-block:: text
+
+   survivor 12 (all): rtl/me_scan_wrap.sv:26: u_stream_wrap.observe_q[2] stuck at 0 at pin A1 of u_stream_wrap.g_select[2].u_select
+
+With it the logic never sees ``ref_first`` while ``scan_mode`` is high. The
+bench's scan_mode run waited for a field start, which it sees at the pins,
+and so passed. That run now counts the vectors that come out while
+``scan_mode`` is high (8 on the present RTL) and fails on none. Written into
+a copy of the RTL, the mutant makes ``test=bist,case=static`` fail with "no
+vectors while scan_mode was high". In s7 the draw catches 29 of 30 and
+control 18 of 20 again, with 25, 90 and 101 the survivors as before. No
+mutant fell in ``me_scan_observe``, whose registers no output reads, so the
+command's proof replaces any mutant there. The bench runs take 48 s.

@@ -89,7 +89,7 @@ o6 is o3 with the new ECO. Its whole sign-off run s7 ended in SIGNOFF PASS,
 The own checks all passed on o6 (``make views`` and ``make checks``), but for
 the check of the committed text views, which still held those of o3 and were
 then written again from o6. The release build f4 of a clean checkout gave the
-layout of o6, byte for byte (record f4).
+layout of o6 (record f4).
 
 .. list-table::
    :header-rows: 1

@@ -645,13 +645,25 @@ kept.
      - 825,666
      - 53.3%
 
+   * - f4, s8
+     - 2026-12-20
+     - Clean build of commit e5a5651, make signoff with --record; the layout of o6
+     - sign-off, PASS
+     - +0.261
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 825,666
+     - 53.3%
+
 Records
 -------
 
 - `First placement of the real RTL (p1 to p3) <p1-first-placement.rst>`__
 - `Power grid and IR drop (g1 to g4) <g1-power-grid.rst>`__
 - `Fit and solver paths in synthesis (r0, r1) <r1-fit-paths.rst>`__
-- `Testbench mutants (b1 to b3) <b1-mutants.rst>`__
+- `Testbench mutants (b1 to b3, s6, s7) <b1-mutants.rst>`__
 - `SRAM capture regions (pd2-1a, pd2-1b) <pd2-01-capture-regions.rst>`__
 - `Pass-through strips, port buffers and diodes (pd2-2 to pd2-5) <pd2-02-pass-strips.rst>`__
 - `Overflow in the reference word assembly (pd2-5 to pd2-8) <pd2-05-word-assembly.rst>`__
@@ -672,3 +684,4 @@ Records
 - `Port budgets from the mean arrival (t8) <t8-port-reference.rst>`__
 - `Observe registers and closure (o1b to o6, s5 to s7) <c1-observe-closure.rst>`__
 - `Cell census of the release layout (n1) <n1-census.rst>`__
+- `Release build and sign-off (f4, s8) <f4-release.rst>`__

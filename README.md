@@ -7,70 +7,73 @@ model of the camera pan to those vectors once a field, and sends vectors and
 model to the interpolator. It is one flat block on IHP SG13G2 at 120 MHz, with
 15 single-port SRAMs, full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout after the ECO](doc/images/layout.png)
+![Release layout, routed, after the ECO](doc/images/layout.png)
 
-**The block is not signed off.** The whole sign-off run of the routed layout
-(run s4, from a clean checkout) ended in SIGNOFF OPEN with `sdc` alone open,
-on the reference of the stream and bus port budgets. The limits now count
-those budgets from the mean clock arrival, and the timing group passes on the
-same layout (run t8). The observe registers of the scan review (T1) are being
-added, and the block will be closed again after them.
+**The block is signed off.** `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit `e5a5651` (build f4, sign-off run s8) ends in
+SIGNOFF PASS: 29 checks pass, and five have nothing to judge (frozen,
+rebuilt, levels, faults, and record, which writes `runs/signoff.csv`). Every
+own check passes on the same build. `signoff/pending`
+is empty. Release `v1.0` is tagged on the commit that records that run.
 
 ## Targets and results
 
-Figures from the clean build f3 of commit `34d8392` and its whole sign-off
-run s4 (see [runs/](runs/index.rst)), recorded in `runs/signoff.csv`. Later
-commits change documents, records, one comment in the top module and an
-unused SDC file; synthesis of the later RTL gives the same netlist, byte for
-byte. The bench figures come from the same sign-off run, and the own checks
-from `make signoff` on the same build. The testbench later gained one ring
-timing check; run b3 reran bench, coverage, gatesim and mutants with it.
+Figures from build f4 and its sign-off run s8, recorded in
+`runs/signoff.csv`; the own checks ran in the same `make signoff`. Timing is
+with 5% OCV and the locked uncertainty. The table of runs and the records are
+in [runs/](runs/index.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner | >= 0 ns | +0.448 ns (func and bist), +0.309 ns at the ports | s4 |
-| Hold, every mode and corner | >= 0 ns | +0.086 ns (fast corner) | s4 |
-| Port budgets, stream and bus from the mean arrival, others at the pin | 3.3, 4.2, 4.5 ns; 40% of the period | met in func, bist, shift and capture | t8 |
-| Slew, capacitance, fanout, port buffers | Liberty, fanout 8 | met | s4 |
-| Clock trees, port-register skew | 500 ps with macros | 185 ps (mean latency 2.76 ns, all-register skew 1.01 ns, clock slew 53 ps) | s4 |
-| Throughput | 480 cycles a block | 451 | bench, s4 |
-| Fit | 40,000 cycles | 10,765 | bench, s4 |
-| BIST through the TAP | 20,000 cycles | 5,253, all 15 macros pass; passes on the final netlist | bench and gatesim, s4 |
-| Static IR drop, functional workload | 2% a rail | 0.32% VDD, 0.34% VSS | s4 |
-| Static IR drop, 1.25 times BIST power | 2% a rail | 1.16% VDD, 1.21% VSS | `make ir-bist` on f3 |
-| Hold cells | 10% of cell area | 2.82% (1,792 cells) | `make hold-area` on f3 |
-| Utilization | 53% | 52.9% routed (cells 0.818 mm2, macros 1.900 mm2) | s4 |
-| Outline | about 2:1 | 3,205.44 x 1,602.72 um (2.0:1), core and die alike | s4 |
-| Scan | 16 chains, within 2%, hops <= 200 um | 16 chains of 413 or 414, longest hop 149.5 um, one lockup (chain 9) | `make scan-checks` on f3 |
-| Scan shift through every chain | all chains | 26,523 shifts, 0 errors | `make scan-shift` on f3 |
-| No unknown control output after reset | four-state | passes on RTL and the final netlist | `make four-state-gate` on f3 |
-| Equivalence, final netlist to RTL | proof | passes (scan_en held at 0) | s4 |
-| Coverage | 90% lines and branches | 99.1% lines, 97.4% branches | s4 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 with the ring timing check (28 of 30 in s4); survivors worked out in runs/b1 | b3 |
-| Antennas | none | none | s4 |
-| DRC and LVS | no marker | both pass (the kit's 590 main rules; its extra rules and density not run) | s4 |
-| Size | about 31,000 placed | 35,067 synthesized logic cells, 48,835 placed after routing and the ECO | s4 |
-| Power, functional workload | none set | 107.4 mW at the typical corner | s4 |
+| Setup, func and bist, slow / typical / fast corner | >= 0 ns | +0.261 / +0.818 / +1.052 ns | s8 |
+| Setup, shift and capture at 25 MHz, slow / typical / fast | >= 0 ns | +3.181 / +3.754 / +4.080 ns | s8 |
+| Hold, every mode, slow / typical / fast | >= 0 ns | +0.277 / +0.160 / +0.085 ns (func and bist); +0.305 / +0.163 / +0.085 ns (shift and capture) | s8 |
+| Port budgets: west streams, east streams, pass-through bus | 3.3, 4.2, 4.5 ns outside, from the mean clock arrival | met in func and bist at every corner | s8 |
+| Port budgets: ring, TAP, and every port in scan | 40% of the period at the pin | met | s8 |
+| Port-register skew of `clk` | 500 ps | 194 ps slow, 115 ps typical, 74 ps fast (mean arrival 2.61 ns slow) | s8 |
+| Slew, capacitance, fanout, port buffers | Liberty, fanout 8 | met | s8 |
+| Throughput | 480 cycles a block | 451 | bench, s8 |
+| Fit | 40,000 cycles | 10,765 | bench, s8 |
+| BIST through the TAP | 20,000 cycles, every flag right | 5,253, all 15 macros pass; four stuck-bit runs give their flags; passes on the final netlist | bench and gatesim, s8 |
+| Static IR drop, functional workload | 2% a rail | VDD 0.32%, VSS 0.34% | s8 |
+| Static IR drop, 1.25 times BIST power (321 mW) | 2% a rail | VDD 1.17%, VSS 1.11% | `make ir-bist`, f4 |
+| Scan | 16 chains within 2%, hops <= 200 um, a lockup at each clock change | 16 chains of 415 or 416, longest hop 139.5 um, one lockup (chain 9, `clk` to `ring_clk`) | `make scan-checks`, f4 |
+| Scan shift and capture at gate level | every chain shifts; every observed pin flips its bit | 26,655 shifts, 0 errors; 265 capture patterns, 0 errors | `make scan-shift`, `make scan-capture`, f4 |
+| Hold cells | 10% of cell area | 3.48% (2,227 cells) | `make hold-area`, f4 |
+| Outline | about 2:1, frozen at RTL freeze | die 3,205.44 x 1,602.72 um (5.137 mm2), core 422 rows | s8 |
+| Utilization | about 53% | 53.3% (cells 0.826 mm2, macros 1.900 mm2) | s8 |
+| Layers | signals Metal1 to Metal5, TopMetal2 free | as limited; nothing on TopMetal2 | s8, `make views-check` |
+| Size | about 31,000 placed, 62,000 locked ceiling | 49,254 placed (census in runs/n1) | s8, `make census` |
+| No unknown control output after reset | four-state | passes on the RTL and the final netlist | `make four-state`, `make four-state-gate`, f4 |
+| Equivalence, final netlist to RTL | proof | passes (`scan_en` held at 0) | s8 |
+| Coverage | 90% lines and branches | 99.1% lines, 97.4% branches | s8 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors worked out in runs/b1 | s8 |
+| DRC and LVS | no marker | both pass (the kit's main rules; the extra rules in run d1) | s8, d1 |
+| Power, functional workload | none set | 108.0 mW at the typical corner | s8 |
 
 ## Status
 
 | Milestone | State |
 |---|---|
-| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement | done |
-| First full pass: scan, clock trees, routing, GDS, a whole sign-off run and RTL freeze | done; `make signoff` runs from a clean checkout, SIGNOFF OPEN on `sdc` alone |
-| Cases from the second review of the plan (S1 to S5) | done; each is fixed in the design and covered as `doc/design_review.rst` says |
+| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement | closed |
+| First full pass: scan, clock trees, routing, GDS, a whole sign-off run and RTL freeze | closed |
+| Closure: observe registers (review T1), SIGNOFF PASS, extra DRC rules | closed |
+| Hand-off views, integration documents and release 1.0 | closed |
 
-RTL freeze is declared on the RTL of commit `1d91cbe`, the scan isolation of
-the stream inputs (commit `5c38ffa` later moved one comment), with the
-outline measured in f3: core and die 3,205.44 x
-1,602.72 um (5.137 mm2), 6,678 sites by 424 rows, and 52.9% utilization
-after routing and the ECO (runs/f3-freeze.rst). Later RTL changes need a
-reason from a report, a review or a failing test.
+RTL freeze is on the RTL of commit `1d91cbe`. One change followed, with its
+reason from the review of the scan isolation (T1) and from sign-off run s5:
+the observe registers on the blocked data inputs and the kit multiplexers in
+the handshake wrappers (commit `252abb9`). The outline stayed as frozen: the
+die is 3,205.44 x 1,602.72 um, and the core gives up one row at the north and
+south edges so that the edge rails stay inside the die.
 
-Open is a gap in test coverage. The review of the scan isolation (T1 to T4
-in `doc/design_review.rst`) found that about 1,300 stuck-at faults on the 264
-blocked data inputs cannot be detected, which the integration notes list.
-Observe-only registers on parity groups of those bits are the remedy.
+Open, with reasons, in the integration notes (section Known limits): the
+wells of the row-end cells reach 0.24 um past the west and east edges; 804
+stuck-at pin faults on the blocking gates of the data inputs and 12 on the
+handshake multiplexers cannot be detected; the kit's density rules were not
+run. The sign-off command's proof does not settle mutants 25, 90 and 101,
+which runs/b1 works out by reading. The seven bench runs take 48 s, over the
+40 s at which the command notes that gatesim and mutants slow down.
 
 ## Building
 
@@ -84,13 +87,18 @@ stage is redone when the content of its inputs changes.
 | `make ci` | the CI run: model tests, case check, own checks on bad inputs, the testbench with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist (and of an altered copy, which must fail), and the early sign-off run |
 | `make place`, `cts`, `route`, `gds`, `eco` | the flow up to that stage |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip, in `build/views` |
-| `make checks` | the project's own checks on the final layout |
+| `make checks` | the project's own checks on the final layout and the views |
+| `make census`, `make input-faults` | the cell census and the count of undetectable input faults |
+| `make integration-tables` | the generated tables of the integration notes, after `make signoff` |
 | `make signoff` | everything from a clean checkout, the sign-off command and the own checks |
 | `make cases` | the test cases, from the reference model |
 
-The test command is `make ci`; `.ci/run` installs what it needs first. A CI
-run takes about 12 minutes on 15 cores (17 beside a sign-off run). `make signoff SIGNOFF_FLAGS=--record`
-also renews `runs/signoff.csv`; from a clean checkout it took 47 minutes on 15 cores (build, sign-off and own checks).
+The test command is `make ci`; `.ci/run` installs what it needs first. The
+last CI run from a fresh clone with an empty `HOME` (commit `e5a5651`) passed
+10 of 10 in 20 minutes on 15 cores, beside a sign-off run. `make signoff
+SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`; from a clean checkout
+it took 71 minutes on 15 cores (build, views, sign-off and own checks),
+beside that CI run and the extra DRC run.
 
 ## Tools
 
