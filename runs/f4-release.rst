@@ -54,5 +54,5 @@ The own checks, in the same ``make signoff``:
    * - ``text-views-check``
      - both committed views match
 
-Not run in s8: the kit's extra DRC rules (run d1 on the same layout) and its
-density rules.
+Not run in s8: the kit's extra DRC rules, which run d1 ran on the same
+layout with no marker, and its density rules.

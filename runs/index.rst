@@ -657,6 +657,18 @@ kept.
      - 825,666
      - 53.3%
 
+   * - d1
+     - 2026-12-20
+     - The kit's extra DRC rules on the final layout of o6 (862 rules), decks group alone
+     - DRC and LVS, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 825,666
+     - 53.3%
+
 Records
 -------
 
@@ -685,3 +697,4 @@ Records
 - `Observe registers and closure (o1b to o6, s5 to s7) <c1-observe-closure.rst>`__
 - `Cell census of the release layout (n1) <n1-census.rst>`__
 - `Release build and sign-off (f4, s8) <f4-release.rst>`__
+- `The kit's extra DRC rules (d1) <d1-extra-drc.rst>`__

@@ -48,7 +48,7 @@ in [runs/](runs/index.rst).
 | Equivalence, final netlist to RTL | proof | passes (`scan_en` held at 0) | s8 |
 | Coverage | 90% lines and branches | 99.1% lines, 97.4% branches | s8 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors worked out in runs/b1 | s8 |
-| DRC and LVS | no marker | both pass (the kit's main rules; the extra rules in run d1) | s8, d1 |
+| DRC and LVS | no marker | both pass with the kit's main rules (s8) and with its 862 rules including the extra ones (d1) | s8, d1 |
 | Power, functional workload | none set | 108.0 mW at the typical corner | s8 |
 
 ## Status
@@ -65,7 +65,10 @@ reason from the review of the scan isolation (T1) and from sign-off run s5:
 the observe registers on the blocked data inputs and the kit multiplexers in
 the handshake wrappers (commit `252abb9`). The outline stayed as frozen: the
 die is 3,205.44 x 1,602.72 um, and the core gives up one row at the north and
-south edges so that the edge rails stay inside the die.
+south edges so that the edge rails stay inside the die. The planned size is
+corrected to about 49,000 placed instances at 8 search lanes, against the
+first estimate of 31,000 and under the locked ceiling of 62,000; the census
+of the release layout by class is in runs/n1.
 
 Open, with reasons, in the integration notes (section Known limits): the
 wells of the row-end cells reach 0.24 um past the west and east edges; 804
