@@ -51,6 +51,15 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# The IDCODE tie cell pairs stay as instantiated, the open cell of each pair
+# too, and their outputs are not folded into the capture logic.
+set idcode_ties [get_cells -hierarchical -filter "ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo" u_tap.u_idcode.*]
+if {[llength $idcode_ties] != 62} {
+  error "synthesis: found [llength $idcode_ties] IDCODE tie cells, expected 62"
+}
+set_dont_touch $idcode_ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $idcode_ties -filter "direction == output"]]
+
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
