@@ -48,8 +48,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_keep.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # The final global placement moves flops by up to some hundreds of um, so
-# the chains are stitched again after it.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# the chains are stitched again after it. The IDCODE tie pairs and the spare
+# clusters are placed then too, after the chains, which leave them out.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # Placement. The rows are only 27% full after placement, but at a density
 # of 0.60 the placer packed the logic into blobs, and the reference strip's

@@ -11,7 +11,19 @@ set block [ord::get_db_block]
 set failures 0
 
 # Macros inside the core, on the grid, apart
-set core [$block getCoreArea]
+# A DEF holds no core area, and the rows no longer span it since the rows at
+# the west and east die edges are cut back, so the core comes from the
+# layout settings.
+set config [open [file join [file dirname [info script]] config.mk]]
+set core_line [lsearch -inline -regexp [split [read $config] \n] {^export CORE_AREA\s*=}]
+close $config
+if {$core_line eq ""} {
+  error "place check: no CORE_AREA in the layout settings"
+}
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value [lrange [split [string trim [lindex [split $core_line =] 1]]] 0 3] {
+  expr {int(round($value * $dbu))}
+}] core_x0 core_y0 core_x1 core_y1
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -19,8 +31,7 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
   set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+  if {[$box xMin] < $core_x0 || [$box yMin] < $core_y0 || [$box xMax] > $core_x1 || [$box yMax] > $core_y1} {
     puts "place check: macro [$inst getName] lies outside the core"
     incr failures
   }

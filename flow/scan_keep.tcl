@@ -1,4 +1,4 @@
-# Scan cells kept through the layout
+# Cells kept through the layout
 
 set keep_block [ord::get_db_block]
 
@@ -28,4 +28,18 @@ foreach inst [$keep_block getInsts] {
 if {$select_count != 6} {
   error "scan keep: found $select_count wrapper multiplexers, expected 6"
 }
-utl::info FLW 60 "$observe_count observe registers and $select_count wrapper multiplexers kept."
+
+# The IDCODE tie cell pairs stay as drawn: the floorplan would remove the
+# open cell of each pair as dead logic and give the connected one's load a
+# tie cell of its own.
+set tie_count 0
+foreach inst [$keep_block getInsts] {
+  if {[regexp {^u_tap[./]u_idcode[./]g_bit\\?\[([0-9]+)\\?\][./]u_(high|low)$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr tie_count
+  }
+}
+if {$tie_count != 62} {
+  error "scan keep: found $tie_count IDCODE tie cells, expected 62"
+}
+utl::info FLW 60 "$observe_count observe registers, $select_count wrapper multiplexers and $tie_count IDCODE tie cells kept."
