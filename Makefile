@@ -28,7 +28,7 @@ include tools/equivalence.mk
 .PHONY: all cases cases-check model-test bench bench-long signoff-early place-checks place-checks-negative equivalence-negative \
   layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift scan-capture \
   scan-capture-negative input-faults ir-bist views-check views-check-negative integration-tables negative-checks \
-  ci checks signoff
+  gds-inside gds-inside-negative spare-checks spare-checks-negative base-compare base-compare-negative ci checks signoff
 
 all: gds eco views pictures
 
@@ -76,6 +76,7 @@ place-checks: $(R)/3_place.def
 	python3 scripts/check_layout.py $(R)/3_place.def --config flow/config.mk --utilization 48 56
 	python3 scripts/pending_gate.py check_scan -- \
 	  python3 scripts/check_scan.py $(R)/3_place.def --description $(R)/scan_chains.json --scan-enable-fanout 1000
+	python3 scripts/check_spares.py $(R)/3_place.def --clusters $(SPARE_CLUSTERS)
 
 # The same check must fail on a copy with one macro moved onto another.
 place-checks-negative: $(R)/3_place.def
@@ -136,6 +137,75 @@ hold-area: $(FINAL)/6_final.def
 # The same check must fail when the limit is set below the layout's share.
 hold-area-negative: $(FINAL)/6_final.def
 	! python3 scripts/check_hold_area.py $(FINAL)/6_final.def --limit 1
+
+# Every layer of the final GDS within the die of the final DEF
+KLAYOUT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+GDS_INSIDE = python3 scripts/check_gds_inside.py --def $(FINAL)/6_final.def --layer-names $(KLAYOUT_LAYERS)
+
+gds-inside: $(FINAL)/6_final.gds $(FINAL)/6_final.def
+	$(GDS_INSIDE) $(FINAL)/6_final.gds
+
+# The same check must fail on a copy with a Metal1 box 1 um past the east edge.
+NEGATIVE_GDS = $(BUILD)/negative/gds_inside
+
+gds-inside-negative: $(FINAL)/6_final.gds $(FINAL)/6_final.def
+	mkdir -p $(NEGATIVE_GDS)
+	python3 scripts/make_gds_outside_copy.py $(FINAL)/6_final.gds $(NEGATIVE_GDS)/6_final.gds --def $(FINAL)/6_final.def
+	! $(GDS_INSIDE) $(NEGATIVE_GDS)/6_final.gds > $(NEGATIVE_GDS)/check.log
+	grep -e "error:" -e "check_gds_inside:" $(NEGATIVE_GDS)/check.log
+	grep -qF "8/0 Metal1.drawing reaches 1.000 um past the east edge, 1 shape, in $(DESIGN) (1)" $(NEGATIVE_GDS)/check.log
+
+# Spare clusters: mix, tie nets, scan, reach and area share
+SPARE_CLUSTERS = 122
+
+spare-checks: $(FINAL)/6_final.def
+	python3 scripts/check_spares.py $(FINAL)/6_final.def --clusters $(SPARE_CLUSTERS)
+
+# The same checks must fail on a copy without cluster 007, with an input of
+# cluster 003 left open and the SCD of spare_011_flop on the tie net of
+# cluster 012, and the layout itself under a smaller radius and area bar.
+NEGATIVE_SPARES = $(BUILD)/negative/spares
+
+spare-checks-negative: $(FINAL)/6_final.def
+	mkdir -p $(NEGATIVE_SPARES)
+	awk '/^ *- spare_007_/ {skip = 1} !skip {print} skip && /;[ \t]*$$/ {skip = 0}' $(FINAL)/6_final.def \
+	  | sed -e 's/ ( spare_003_nand_a A )//' -e 's/ ( spare_011_flop SCD )//' \
+	    -e 's/^\( *- spare_012_tie_lo\) /\1 ( spare_011_flop SCD ) /' > $(NEGATIVE_SPARES)/6_final.def
+	! python3 scripts/check_spares.py $(NEGATIVE_SPARES)/6_final.def > $(NEGATIVE_SPARES)/check.log
+	! python3 scripts/check_spares.py $(FINAL)/6_final.def --radius 100 --max-share 1 >> $(NEGATIVE_SPARES)/check.log
+	! python3 scripts/check_scan.py $(NEGATIVE_SPARES)/6_final.def > $(NEGATIVE_SPARES)/check_scan.log
+	grep -h -e "error:" -e "check_spares:" -e "check_scan:" $(NEGATIVE_SPARES)/check.log $(NEGATIVE_SPARES)/check_scan.log
+	grep -qE "clusters missing from the numbering 000 to [0-9]{3}: spare_007" $(NEGATIVE_SPARES)/check.log
+	grep -qF "spare_003_nand_a A is on no net, not on spare_003_tie_lo" $(NEGATIVE_SPARES)/check.log
+	grep -qF "spare_011_flop SCD is on spare_012_tie_lo, not on spare_011_tie_lo" $(NEGATIVE_SPARES)/check.log
+	grep -qF "spare flops with SCD, SCE or CLK off their tie net" $(NEGATIVE_SPARES)/check.log
+	grep -qF "standard cells farther than 100 um from every cluster centre" $(NEGATIVE_SPARES)/check.log
+	grep -qF "of the standard cell area, over 1%" $(NEGATIVE_SPARES)/check.log
+	grep -qF "spare flop spare_011_flop: SCD is on spare_012_tie_lo, not on spare_011_tie_lo" $(NEGATIVE_SPARES)/check_scan.log
+
+# The fixed frame of the layout (die, tracks, macros, pins, supply straps and
+# the view LEF) against a reference release, named by REFERENCE_DEF and
+# REFERENCE_LEF (its final DEF and its view LEF)
+BASE_COMPARE = python3 scripts/compare_base.py $(REFERENCE_DEF) $(FINAL)/6_final.def \
+  --reference-lef $(REFERENCE_LEF) --lef $(VIEWS_DIR)/$(DESIGN).lef
+
+base-compare: $(FINAL)/6_final.def $(VIEWS_DIR)/$(DESIGN).lef
+	@test -n "$(REFERENCE_DEF)" && test -n "$(REFERENCE_LEF)" \
+	  || { echo "base-compare: give REFERENCE_DEF and REFERENCE_LEF of the reference release"; exit 1; }
+	$(BASE_COMPARE)
+
+# The same comparison must fail against a copy of the final DEF with the pin
+# pt_in[0] moved 1 mm north.
+NEGATIVE_BASE = $(BUILD)/negative/base_compare
+
+base-compare-negative: $(FINAL)/6_final.def $(VIEWS_DIR)/$(DESIGN).lef
+	mkdir -p $(NEGATIVE_BASE)
+	sed -e '/^    - pt_in\[0\] + NET/,/;/s/+ FIXED ( \([0-9]*\) \([0-9]*\) )/+ FIXED ( \1 1\2 )/' $(FINAL)/6_final.def \
+	  > $(NEGATIVE_BASE)/reference.def
+	! python3 scripts/compare_base.py $(NEGATIVE_BASE)/reference.def $(FINAL)/6_final.def \
+	  --reference-lef $(VIEWS_DIR)/$(DESIGN).lef --lef $(VIEWS_DIR)/$(DESIGN).lef > $(NEGATIVE_BASE)/check.log
+	cat $(NEGATIVE_BASE)/check.log
+	grep -q "pins    525 items, DIFFERENT" $(NEGATIVE_BASE)/check.log
 
 # Placed instances by class and cell area, beside the synthesized netlist's counts
 .PHONY: census
@@ -206,7 +276,8 @@ ci:
 # Whole sign-off from a clean checkout
 
 checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift \
-  scan-capture scan-capture-negative input-faults ir-bist views-check views-check-negative text-views-check
+  scan-capture scan-capture-negative input-faults ir-bist views-check views-check-negative text-views-check \
+  gds-inside gds-inside-negative spare-checks spare-checks-negative base-compare-negative
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=

@@ -2,13 +2,19 @@
 """Placed instances of a DEF by class, with count and cell area from the LEF sizes.
 
 Rules, applied in this order (the first that fits decides):
+  spare cells: named spare_<nnn>_<kind>, the cells of the spare clusters
+    for metal-only changes, whatever their master, listed by master below
+    the table.
   macros: LEF class BLOCK, the SRAMs.
   physical only: fill and decap cells (the kit has no tap cells), listed apart
     and left out of the placed total.
   antenna diodes: sg13g2_antennanp, from the antenna repair and beside the
     pass-through inputs.
   hold cells: named hold<n>, as the hold-area check counts them.
-  tie cells: sg13g2_tiehi and sg13g2_tielo, the tie of a lockup included.
+  IDCODE tie pairs: tie cells under u_tap.u_idcode, two for each of the
+    bits 31 to 1, one of them open.
+  tie cells: every other sg13g2_tiehi and sg13g2_tielo, the tie of a lockup
+    included.
   lockup latches: latches named scan_lockup_*.
   observe registers: flip-flops named u_cur_observe.parity_q*,
     u_ref_observe.parity_q* or u_pt_observe.parity_q*.
@@ -67,10 +73,12 @@ CLASSES = [
     ("repair", "reset and fan-out buffers"),
     ("hold", "hold cells"),
     ("tie", "tie cells"),
+    ("idcode", "IDCODE tie pairs"),
     ("port", "port buffers"),
     ("diode", "antenna diodes"),
     ("lockup", "lockup latches"),
     ("observe", "observe registers"),
+    ("spare", "spare cells"),
     ("macro", "macros"),
 ]
 
@@ -85,6 +93,8 @@ NETLIST_FAMILIES = [
 ]
 
 HOLD = re.compile(r"^hold\d+$")
+SPARE = re.compile(r"^spare_\d{3}_\w+$")
+IDCODE = re.compile(r"^u_tap[./]u_idcode[./]")
 OBSERVE = re.compile(r"^u_(cur|ref|pt)_observe\.parity_q")
 PORT = re.compile(r"^(input\d+|output\d+|port_\w+)$")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clock_leaf_|scan_end_)")
@@ -153,6 +163,8 @@ def clock_network(design, macros, kinds):
 
 
 def classify(name, kind, clock_cells, scan_enable_cells):
+    if SPARE.match(name):
+        return "spare"
     if kind == "macro":
         return "macro"
     if kind == "physical":
@@ -162,7 +174,7 @@ def classify(name, kind, clock_cells, scan_enable_cells):
     if HOLD.match(name):
         return "hold"
     if kind == "tie":
-        return "tie"
+        return "idcode" if IDCODE.match(name) else "tie"
     if kind == "latch":
         return "lockup" if name.startswith("scan_lockup_") else "latches"
     if kind == "flip-flop":
@@ -209,6 +221,7 @@ def census(design, macros, scan_enable):
                                         lambda kind, pin: kind == "buffer")
 
     counts = {key: [0, 0.0] for key, _ in CLASSES + [("physical", "")]}
+    spare_mix = {}
     for name, component in design.components.items():
         key = classify(name, kinds[name], clock_cells, scan_enable_cells)
         if key is None:
@@ -216,7 +229,9 @@ def census(design, macros, scan_enable):
         macro = macros[component.master]
         counts[key][0] += 1
         counts[key][1] += macro.width * macro.height
-    return counts
+        if key == "spare":
+            spare_mix[component.master] = spare_mix.get(component.master, 0) + 1
+    return counts, dict(sorted(spare_mix.items()))
 
 
 def netlist_counts(path, macros):
@@ -260,7 +275,7 @@ def main():
     try:
         macros, _, _ = read_lefs(args.lef or default_lefs())
         design = read_def(args.def_file)
-        counts = census(design, macros, args.scan_enable)
+        counts, spare_mix = census(design, macros, args.scan_enable)
         synthesized = netlist_counts(args.netlist, macros) if args.netlist else None
     except (LayoutError, CensusError) as error:
         print(f"cell_census: FAIL, {error}", file=sys.stderr)
@@ -281,6 +296,12 @@ def main():
     print()
     print(f"  {'physical only (apart)':28s} {counts['physical'][0]:8d} {counts['physical'][1]:12.1f}")
     print()
+    if spare_mix:
+        print("Spare cells by master")
+        print()
+        for master, count in spare_mix.items():
+            print(f"  {master:28s} {count:8d}")
+        print()
     if synthesized:
         print(f"Synthesized netlist {args.netlist}")
         print()
@@ -298,6 +319,7 @@ def main():
             "standard_cells": {"count": cell_count, "area_um2": round(cell_area, 3)},
             "total_placed": {"count": total_count, "area_um2": round(total_area, 3)},
             "physical_only": {"count": counts["physical"][0], "area_um2": round(counts["physical"][1], 3)},
+            "spare_cells_by_master": spare_mix,
             "rules": rules_text(),
         }
         if synthesized:

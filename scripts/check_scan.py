@@ -15,6 +15,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 LOCKUP = "sg13g2_dllrq_1"
 TIE_HIGH = re.compile(r"^sg13g2_tiehi")
+SPARE = re.compile(r"^(spare_\d{3})_")
 
 
 class Netlist:
@@ -178,15 +179,26 @@ def main():
     keep_out = re.compile(args.keep_out)
 
     scan_flops = set()
+    spare_flops = set()
     for name, component in design.components.items():
         if keep_out.search(name):
             continue
-        if SCAN_FLOP.match(component.master):
+        if SCAN_FLOP.match(component.master) and SPARE.match(name):
+            spare_flops.add(name)
+        elif SCAN_FLOP.match(component.master):
             scan_flops.add(name)
         elif PLAIN_FLOP.match(component.master):
             problems.append(f"{name}: {component.master} is not a scan flop")
     if not scan_flops:
         problems.append("no scan flops in the design")
+
+    # Spare flops stay off the chains, with scan and clock pins on their cluster's tie net
+    for name in sorted(spare_flops):
+        tie_net = SPARE.match(name).group(1) + "_tie_lo"
+        for pin in ("SCD", "SCE", "CLK"):
+            net = netlist.net(name, pin)
+            if net != tie_net:
+                problems.append(f"spare flop {name}: {pin} is on {net or 'no net'}, not on {tie_net}")
 
     # Chains
     chains = {}
@@ -203,6 +215,8 @@ def main():
     owner = {}
     for index, elements in chains.items():
         for element in elements:
+            if element["name"] in spare_flops:
+                problems.append(f"chain {index}: spare flop {element['name']} is on the chain")
             if element["kind"] == "flop":
                 if element["name"] in owner:
                     problems.append(f"{element['name']} is in chains {owner[element['name']]} and {index}")
@@ -214,7 +228,8 @@ def main():
         problems.append(f"{len(missing)} scan flops in no chain, such as {missing[0]}")
 
     # Balance
-    lengths = {index: sum(e["kind"] == "flop" for e in elements) for index, elements in chains.items()}
+    lengths = {index: sum(e["kind"] == "flop" and e["name"] not in spare_flops for e in elements)
+               for index, elements in chains.items()}
     if lengths:
         mean = sum(lengths.values()) / len(lengths)
         for index, length in sorted(lengths.items()):
@@ -313,7 +328,8 @@ def main():
             problems.append(f"description {args.description}: {error}")
 
     print(f"check_scan: {args.def_file}")
-    print(f"  scan flops {len(scan_flops)}, chains traced {len(chains)} of {args.chains}")
+    print(f"  scan flops {len(scan_flops)}, spare flops {len(spare_flops)} (left out), "
+          f"chains traced {len(chains)} of {args.chains}")
     for index in sorted(chains):
         elements = chains[index]
         clocks = []

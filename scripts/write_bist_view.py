@@ -213,6 +213,17 @@ class Tap:
                 raise ViewError(f"{self.path}: {part} in the capture of {key} is unknown")
         return bits[:length]
 
+    def idcode(self):
+        """IDCODE value, and the instance of me_idcode that gives bits 31 to 1 if there is one."""
+        expression = re.sub(r"\s+", "", self.capture.get("IDCODE", ""))
+        if expression in self.constants:
+            return self.constants[expression][1], None
+        wrapper = re.search(r"me_idcode\s*#\(\s*\.VALUE\s*\((\w+)\)\s*\)\s*(\w+)\s*\(\s*\.code\s*\((\w+)\)\s*\);",
+                            self.text)
+        if wrapper and wrapper.group(1) in self.constants and expression == f"{{{wrapper.group(3)},1'b1}}":
+            return self.constants[wrapper.group(1)][1], wrapper.group(2)
+        raise ViewError(f"{self.path}: IDCODE captures {expression!r}, neither a constant nor the tie cells of me_idcode")
+
     def path_to(self, start, goal):
         """Shortest TMS sequence from one state to another."""
         queue = deque([(start, [])])
@@ -456,11 +467,12 @@ def write_view(args, tap, elements, operation_count, words, cycles, faults, macr
     for name, code in sorted(tap.opcodes.items(), key=lambda item: item[1]):
         lines.append(f"  {code:0{tap.ir_length}b}   {name:<14}{tap.register(name)[1]}")
     lines.append(f"  other  {'BYPASS':<14}{tap.length['default']}")
-    if "IDCODE_VALUE" in tap.constants:
-        value = tap.constants["IDCODE_VALUE"][1]
-        lines.append("")
-        lines.append(f"  IDCODE captures 0x{value:08X}: version 0x{value >> 28:X}, part number 0x{(value >> 12) & 0xFFFF:04X}, "
-                     f"manufacturer 0x{(value >> 1) & 0x7FF:03X}, bit 0 {value & 1}.")
+    value, ties = tap.idcode()
+    lines.append("")
+    lines.append(f"  IDCODE captures 0x{value:08X}: version 0x{value >> 28:X}, part number 0x{(value >> 12) & 0xFFFF:04X}, "
+                 f"manufacturer 0x{(value >> 1) & 0x7FF:03X}, bit 0 {value & 1}.")
+    if ties:
+        lines.append(f"  Bits 31 to 1 come from the tie cell pairs of {ties} (me_idcode), one pair a bit.")
     lines.append("")
     lines.append("TAP sequence that starts BIST, polls for done and reads the flags")
     lines.append("")

@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+"""Spare cell clusters of a placed or routed DEF: mix, ties, scan, reach and area."""
+
+import argparse
+import re
+import sys
+
+import numpy
+
+from layout_db import LayoutError, default_lefs, placed_box, read_def, read_lefs
+
+# Cluster mix
+MIX = {
+    "flop": "sg13g2_sdfrbpq_1",
+    "mux": "sg13g2_mux2_1",
+    "delay": "sg13g2_dlygate4sd3_1",
+    "tie": "sg13g2_tielo",
+    "inv_a": "sg13g2_inv_2",
+    "inv_b": "sg13g2_inv_2",
+    "nand_a": "sg13g2_nand2_1",
+    "nand_b": "sg13g2_nand2_1",
+    "nor_a": "sg13g2_nor2_1",
+    "nor_b": "sg13g2_nor2_1",
+    "aoi": "sg13g2_a21oi_1",
+    "xor": "sg13g2_xor2_1",
+    "buf": "sg13g2_buf_4",
+}
+TIE_PIN = "L_LO"
+FLOP_TIED = ("CLK", "D", "SCD", "SCE", "RESET_B")
+SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
+PHYSICAL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+
+
+def cluster_problems(index, members, design, macros):
+    """Mix and connections of one cluster."""
+    problems = []
+    prefix = f"spare_{index:03d}"
+    tie_net = f"{prefix}_tie_lo"
+
+    for kind in sorted(set(MIX) - set(members)):
+        problems.append(f"{prefix}: no {kind} cell ({MIX[kind]})")
+    for kind, component in sorted(members.items()):
+        if kind not in MIX:
+            problems.append(f"{component.name}: not a cell of the cluster mix")
+        elif component.master != MIX[kind]:
+            problems.append(f"{component.name}: {component.master}, expected {MIX[kind]}")
+
+    # Inputs on the own tie net, outputs open
+    expected = set()
+    for kind, component in sorted(members.items()):
+        macro = macros[component.master]
+        for pin, direction in sorted(macro.pins.items()):
+            net = component.pins.get(pin)
+            if kind == "tie" and pin == TIE_PIN:
+                expected.add((component.name, pin))
+                if net != tie_net:
+                    problems.append(f"{component.name} {pin} is on {net or 'no net'}, not on {tie_net}")
+            elif direction == "INPUT" or (kind == "flop" and pin in FLOP_TIED):
+                expected.add((component.name, pin))
+                if net != tie_net:
+                    problems.append(f"{component.name} {pin} is on {net or 'no net'}, not on {tie_net}")
+            elif net is not None:
+                problems.append(f"{component.name} {pin} ({direction.lower()}) is on {net}, expected open")
+        if kind == "flop":
+            for pin in FLOP_TIED:
+                if pin not in macro.pins:
+                    problems.append(f"{component.name}: {component.master} has no pin {pin}")
+
+    # The tie net reaches exactly the cluster's inputs
+    connections = design.nets.get(tie_net)
+    if connections is None:
+        problems.append(f"{prefix}: no net {tie_net}")
+        return problems
+    drivers = []
+    for inst, pin in connections:
+        if inst is None:
+            problems.append(f"{tie_net} reaches port {pin}")
+            continue
+        if (inst, pin) not in expected:
+            problems.append(f"{tie_net} reaches {inst} {pin}, outside the cluster's inputs")
+        component = design.components.get(inst)
+        macro = macros.get(component.master) if component else None
+        if macro and macro.pins.get(pin) == "OUTPUT":
+            drivers.append(f"{inst} {pin}")
+    if drivers != [f"{prefix}_tie {TIE_PIN}"]:
+        problems.append(f"{tie_net} is driven by {', '.join(drivers) or 'nothing'}, expected {prefix}_tie {TIE_PIN} only")
+    return problems
+
+
+def nearest(points, centres, metric):
+    """Distance from each point to its nearest centre, and that centre's index."""
+    distances = numpy.empty(len(points))
+    which = numpy.empty(len(points), dtype=int)
+    for start in range(0, len(points), 8192):
+        chunk = points[start:start + 8192]
+        dx = chunk[:, None, 0] - centres[None, :, 0]
+        dy = chunk[:, None, 1] - centres[None, :, 1]
+        if metric == "euclidean":
+            table = numpy.hypot(dx, dy)
+        else:
+            table = numpy.abs(dx) + numpy.abs(dy)
+        which[start:start + len(chunk)] = table.argmin(axis=1)
+        distances[start:start + len(chunk)] = table.min(axis=1)
+    return distances, which
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed or routed DEF")
+    parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and SRAMs)")
+    parser.add_argument("--radius", type=float, default=150.0,
+                        help="largest straight-line distance in um from a standard cell to a cluster centre")
+    parser.add_argument("--max-share", type=float, default=3.0, help="largest spare share of the standard cell area, %%")
+    parser.add_argument("--clusters", type=int, help="expected number of clusters")
+    parser.add_argument("--max-extent", type=float, default=50.0,
+                        help="largest width or height in um of a cluster's bounding box")
+    args = parser.parse_args()
+
+    try:
+        macros, _, _ = read_lefs(args.lef or default_lefs())
+        design = read_def(args.def_file)
+    except (LayoutError, OSError) as error:
+        print(f"check_spares: FAIL, {error}")
+        return 1
+    problems = []
+
+    # Spare instances by cluster
+    clusters = {}
+    for name, component in design.components.items():
+        if not name.startswith("spare_"):
+            continue
+        found = SPARE.match(name)
+        if not found:
+            problems.append(f"{name}: not a spare cell name (spare_NNN_KIND)")
+            continue
+        clusters.setdefault(int(found.group(1)), {})[found.group(2)] = component
+    unknown = sorted({c.master for m in clusters.values() for c in m.values() if c.master not in macros})
+    if unknown:
+        print(f"check_spares: FAIL, no LEF for {', '.join(unknown)}")
+        return 1
+
+    if not clusters:
+        problems.append("no spare clusters in the design")
+    else:
+        gaps = sorted(set(range(max(clusters) + 1)) - set(clusters))
+        if gaps:
+            listed = ", ".join(f"spare_{i:03d}" for i in gaps[:8])
+            problems.append(f"{len(gaps)} clusters missing from the numbering 000 to {max(clusters):03d}: {listed}")
+    if args.clusters is not None and len(clusters) != args.clusters:
+        problems.append(f"{len(clusters)} clusters, expected {args.clusters}")
+
+    # Mix, ties and placement of each cluster
+    centres = []
+    largest_extent = 0.0
+    for index in sorted(clusters):
+        members = clusters[index]
+        problems += cluster_problems(index, members, design, macros)
+        boxes = []
+        for component in members.values():
+            if component.status == "UNPLACED":
+                problems.append(f"{component.name} is not placed")
+            else:
+                boxes.append(placed_box(component, macros[component.master]))
+        if boxes:
+            x0 = min(b[0] for b in boxes)
+            y0 = min(b[1] for b in boxes)
+            x1 = max(b[2] for b in boxes)
+            y1 = max(b[3] for b in boxes)
+            extent = max(x1 - x0, y1 - y0)
+            largest_extent = max(largest_extent, extent)
+            if extent > args.max_extent:
+                problems.append(f"spare_{index:03d} spreads over {x1 - x0:.1f} x {y1 - y0:.1f} um, "
+                                f"over {args.max_extent:g} um")
+            centres.append((index, (x0 + x1) / 2, (y0 + y1) / 2))
+
+    # Scan: a spare flop reaches no chain when its scan and clock pins sit on its own tie net
+    flops = {index: members["flop"] for index, members in clusters.items() if "flop" in members}
+    chained = [flop.name for index, flop in sorted(flops.items())
+               if any(flop.pins.get(pin) != f"spare_{index:03d}_tie_lo" for pin in ("SCD", "SCE", "CLK"))
+               or "Q" in flop.pins]
+    if chained:
+        problems.append(f"{len(chained)} spare flops with SCD, SCE or CLK off their tie net or Q connected, "
+                        f"such as {chained[0]}")
+
+    # Standard cells and area
+    cells = []
+    cell_area = 0.0
+    spare_area = 0.0
+    for name, component in design.components.items():
+        macro = macros.get(component.master)
+        if macro is None:
+            problems.append(f"{name}: no LEF for {component.master}")
+            continue
+        if macro.kind != "CORE" or PHYSICAL.match(component.master) or component.status == "UNPLACED":
+            continue
+        area = macro.width * macro.height
+        cell_area += area
+        if SPARE.match(name):
+            spare_area += area
+        x0, y0, x1, y1 = placed_box(component, macro)
+        cells.append((name, (x0 + x1) / 2, (y0 + y1) / 2))
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    if share > args.max_share:
+        problems.append(f"spare cells take {share:.2f}% of the standard cell area, over {args.max_share:g}%")
+
+    # Reach
+    worst = {}
+    if cells and centres:
+        points = numpy.array([(x, y) for _, x, y in cells])
+        centre_points = numpy.array([(x, y) for _, x, y in centres])
+        for metric in ("euclidean", "manhattan"):
+            distances, which = nearest(points, centre_points, metric)
+            far = int(distances.argmax())
+            worst[metric] = (distances[far], cells[far][0], centres[which[far]][0])
+            if metric == "euclidean":
+                beyond = numpy.flatnonzero(distances > args.radius)
+                if len(beyond):
+                    examples = ", ".join(f"{cells[i][0]} at {distances[i]:.1f} um from spare_{centres[which[i]][0]:03d}"
+                                         for i in beyond[numpy.argsort(-distances[beyond])][:5])
+                    problems.append(f"{len(beyond)} standard cells farther than {args.radius:g} um from every "
+                                    f"cluster centre: {examples}")
+    elif not cells:
+        problems.append("no placed standard cells")
+
+    spare_count = sum(len(m) for m in clusters.values())
+    print(f"check_spares: {args.def_file}")
+    if clusters:
+        print(f"  clusters {len(clusters)} (spare_{min(clusters):03d} to spare_{max(clusters):03d}), "
+              f"{spare_count} cells, largest cluster {largest_extent:.1f} um across")
+    else:
+        print("  clusters 0")
+    print(f"  spare area {spare_area:.1f} um2 of {cell_area:.1f} um2 standard cell area, {share:.2f}% "
+          f"(bar {args.max_share:g}%)")
+    print(f"  spare flops {len(flops)}, {len(flops) - len(chained)} with SCD, SCE and CLK on their own tie net "
+          f"and Q open")
+    print(f"  standard cells {len(cells)} (placed, without fill, decap and macros)")
+    for metric in ("euclidean", "manhattan"):
+        if metric in worst:
+            distance, cell, cluster = worst[metric]
+            bar = f", radius {args.radius:g} um" if metric == "euclidean" else ", for information"
+            print(f"  largest {metric} distance {distance:.1f} um, {cell} to spare_{cluster:03d}{bar}")
+    for problem in problems[:40]:
+        print(f"  error: {problem}")
+    if len(problems) > 40:
+        print(f"  ... and {len(problems) - 40} more")
+    print(f"check_spares: {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"check_spares: FAIL, could not run: {error!r}")
+        sys.exit(1)
