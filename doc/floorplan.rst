@@ -24,7 +24,7 @@ From north to south:
      - ``u_ref_bank0..2``
      - R0
      - south, band N
-   * - Band N, 416.79 um
+   * - Band N, 413.01 um
      - reference read network, lanes, reference intake at the west end
      -
      -
@@ -36,7 +36,7 @@ From north to south:
      - ``u_cur_bank0..1``, ``u_vec_bank0..1``
      - R0
      - south, band S
-   * - Band S, 416.79 um
+   * - Band S, 413.01 um
      - current strip, search, vector store, histogram, fit and solve,
        output at the east end, ring, TAP, BIST and scan along the south
      -
@@ -110,6 +110,9 @@ RTL freeze from the routed area of the first full pass.
      - 817,607
    * - The same with the observe registers, on the core of 422 rows (run s7)
      - 825,666
+   * - The same with the spare clusters and the IDCODE tie pairs (release
+       1.1)
+     - [[FIGURE: cell area of the first routed 1.1 build, and its run]]
 
 The height is fixed by the rows: four SRAM heights, the 3.78 um between rows
 2 and 3, and two bands of equal height. The width then follows from the 2:1
@@ -131,10 +134,18 @@ and 422 rows remain (the die is unchanged):
    cells for 53% = 0.53 * 5,113,190 - 1,899,624 = 810,367 um2
    after routing = (825,666 + 1,899,624) / 5,113,190 = 53.3%  (run s7)
 
-The wells of the cells at the ends of the rows reach 0.24 um past the west
-and east edges, because the core keeps the die's width. A trial with one site
-free at each of those edges moved the west SRAMs off the pass-through tracks
-and left a short on Metal5, so the integration notes list the wells instead.
+The core keeps the die's width, because the west and east macros stand on
+its edges and the grid counts its strap offsets from the core. A core one site
+narrower at each of those edges moved the west SRAMs off the pass-through
+tracks and left a short on Metal5 (build o5). The wells of a cell reach
+0.24 um past its outline, so from release 1.1 every row that reaches the west
+or east edge is cut back by one site (0.48 um) at that end instead, and no
+cell or filler stands within the overhang. Only those rows change. The core,
+the macros, the straps and supply pins, the pass-through pins and the Metal5
+tracks keep the coordinates of release 1.0. The GDS check (``make
+gds-inside``) finds every shape of every layer of the merged GDS inside the
+die: [[FIGURE: make gds-inside result on the first 1.1 build, with the run
+that recorded it]].
 
 On the first outline (6,562 sites by 417 rows, 4,964,910 um2) the first full
 pass routed 842,061 um2 of cells, or 55.2%. The scan isolation of the stream
@@ -307,7 +318,7 @@ and Metal5 (adjustments of 0.65, 0.5 and 0.15), which leaves the detailed
 router room for pin access. Antennas are repaired with diodes on the global
 routes with a 20% margin, and the detailed router mends the rest with
 jumpers. The fill uses filler cells only, since the kit's decap cells break
-rule M1.b.
+rule M1.b. [[FIGURE: decap outcome]]
 
 ECO
 ---
@@ -321,6 +332,215 @@ it than that. The ECO takes the hold cells off the late port paths, repairs
 setup, and lets hold repair put back only what all three modes need. Only
 new and resized cells move, only the nets that they touch lose their wires,
 and the router finishes them with antennas and fill.
+
+Spare cells
+-----------
+
+From release 1.1 the base layers stay fixed through later changes, so that
+a fix needs new masks for the metal and via layers only. For that the layout
+holds 122 clusters of spare cells, placed on a fixed grid after the
+final global placement (``flow/spare_cells.tcl``). Every standard cell must
+have a cluster centre within 150 um in a straight line.
+
+Grid. The logic fills the two bands, which are 413.01 um high on the core of
+422 rows (band S from y = 195.12 to 608.13 um, band N from 994.59 to
+1,407.60 um). A band gets as many columns as the die width needs at a pitch
+of at most 180 um, and three rows of clusters:
+
+.. code-block:: text
+
+   columns = ceil(3,205.44 / 180) = 18, pitch 3,205.44 / 18 = 178.08 um,
+             the first at 89.04 um
+   rows    = 3 a band, at 1/6, 3/6 and 5/6 of its height
+             (68.84, 206.51 and 344.17 um above its south edge), pitch 137.67 um
+   reach   = sqrt(89.04^2 + 68.84^2) = 112.5 um at most inside a band
+
+The gaps between the macros of a row hold cells too (the two channels
+through rows 2 and 3, the gaps above them in row 1 and the row 4 opening).
+Less the 17 um side halos, each gap gets round(width / 178.08) columns by
+round(height / 137.67) rows of points, at the centres of the parts that they
+divide it into. Every gap is 191.34 um high, so it gets one row of points,
+and two columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - x (um)
+     - y (um)
+     - Clusters
+   * - Band S
+     - full width
+     - 195.12 to 608.13
+     - 54
+   * - Band N
+     - full width
+     - 994.59 to 1,407.60
+     - 54
+   * - Row 1, west and east gaps
+     - 801.48 to 1,164.08, 1,982.56 to 2,403.96
+     - 1,407.60 to 1,598.94
+     - 2 + 2
+   * - Row 2, west and east gaps
+     - 801.48 to 1,164.08, 1,982.56 to 2,403.96
+     - 803.25 to 994.59
+     - 2 + 2
+   * - Row 3, west and east gaps
+     - 801.48 to 1,164.08, 1,982.56 to 2,345.16
+     - 608.13 to 799.47
+     - 2 + 2
+   * - Row 4 opening
+     - 1,595.96 to 1,918.52
+     - 3.78 to 195.12
+     - 2
+   * - Total
+     -
+     -
+     - 122
+
+A point that falls in a placement region moves just out of it, to the side
+of the gap that it was planned for. Only one does. The east gap of row 2 is
+421.40 um wide, so its points are planned at x = 2,087.91 and 2,298.61 um
+(y = 898.92 um). The second lies in the strip ``pass_stage2_q`` (2,285.16 to
+2,345.16 um), so it moves east of the strip to 2,362.04 um, into the 59 um
+pocket beside ``u_ref_bank5``. The ring region and the capture strips hold no
+point, and clusters stand only on rows, so never in a macro halo. On the rows
+of build o6, every site lies within 146 um of a grid point in a straight line
+(199 um Manhattan), the farthest in the east gap of row 2, west of the strip.
+The spare check (``scripts/check_spares.py``) measures the distance from every
+standard cell to the nearest cluster centre on the final layout:
+[[FIGURE: largest distance from a standard cell to the nearest cluster
+centre, check_spares on the first routed 1.1 build, with its run]].
+
+Clusters. A cluster stands on two rows around its point, with two sites
+between cells, the padding that detailed placement keeps on each side of a
+cell. Where the two rows at the point do not take the whole
+footprint, or a region or another cluster is in the way, it takes the nearest
+place that fits, searched outward from the point. The logic is legalized
+around the clusters afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Instances
+     - Cells
+     - Width (um)
+   * - A
+     - ``spare_NNN_flop``
+     - ``sg13g2_sdfrbpq_1``, scan flip-flop with reset
+     - 16.80
+   * - A
+     - ``spare_NNN_mux``
+     - ``sg13g2_mux2_1``
+     - 4.80
+   * - A
+     - ``spare_NNN_delay``
+     - ``sg13g2_dlygate4sd3_1``, hold delay cell
+     - 4.32
+   * - A
+     - ``spare_NNN_tie``
+     - ``sg13g2_tielo``
+     - 1.92
+   * - B
+     - ``spare_NNN_inv_a``, ``spare_NNN_inv_b``
+     - ``sg13g2_inv_2``
+     - 1.92 each
+   * - B
+     - ``spare_NNN_nand_a``, ``spare_NNN_nand_b``
+     - ``sg13g2_nand2_1``
+     - 1.92 each
+   * - B
+     - ``spare_NNN_nor_a``, ``spare_NNN_nor_b``
+     - ``sg13g2_nor2_1``
+     - 1.92 each
+   * - B
+     - ``spare_NNN_aoi``
+     - ``sg13g2_a21oi_1``
+     - 2.40
+   * - B
+     - ``spare_NNN_xor``
+     - ``sg13g2_xor2_1``
+     - 3.84
+   * - B
+     - ``spare_NNN_buf``
+     - ``sg13g2_buf_4``
+     - 3.84
+
+The 13 cells of a cluster take 186.9 um2 and a footprint of about 31 by
+7.56 um. The 122 clusters take 22,800 um2, 2.8% of the 825,666 um2 of cells
+of release 1.0, and add 0.45 points to its utilization.
+
+Every input of a cluster, the flop's clock and reset included, is tied to the
+cluster's own tie cell (net ``spare_NNN_tie_lo``), and every output is left
+open. The cells and the tie net are dont_touch, so that no repair removes or
+resizes them. The clusters are placed FIRM, so that detailed placement and
+the repairs that follow, which move cells to make room, keep the grid as
+derived. With its clock pin tied off, the spare flop is no sink of any tree,
+and the tree builder leaves it alone. Spare flops are on no scan chain. The
+chain targets (16 chains within 2% of the mean length, no hop over 200 um)
+count the functional flip-flops only.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change on the 1.1 base may redraw Metal1 to TopMetal2 and the
+vias Via1 to TopVia2. Every base layer stays as it is (Activ, GatPoly, the
+implants, the wells and Cont), and so does every cell, fillers included,
+with the Metal1 inside it. In this block the change redraws the signal
+wiring on Metal2 to Metal5 and the vias that it needs, because Metal1 serves
+only the cell pins and rails, and TopMetal2 is the chip's. The change's
+sign-off configuration holds it to this with a frozen comparison of its
+final layout against the 1.1 database that keeps the base layers (the same
+cells in the same places), so a cell that the change adds or moves fails
+there.
+
+A spare gate is taken by cutting its input wires from the tie net and
+routing its inputs and output to the logic. The cluster has only a tie-low
+cell, so an input that must sit high takes the output of a spare inverter
+of the cluster or a nearby tie-high net. The buffer drives a long wire or a
+heavy load, and the hold delay cell mends a hold miss that the change
+causes, on the failing path near its endpoint.
+
+The spare flop needs a clock, a reset and a decision on scan:
+
+* Clock. ``CLK`` moves to the output net of a nearby leaf buffer of the tree
+  that the new logic runs on (gated or not), one that drives fewer than
+  eight sinks, the Liberty fanout limit. Timing then checks setup, hold and
+  skew with the new sink at both corners.
+* Reset. The spare flop sits in reset now, since ``RESET_B`` is tied low. As
+  on the functional flops, ``RESET_B`` goes to a tie-high net, and the
+  synchronous reset of the flop's domain (``func_rst`` or ``core_rst`` for
+  ``clk``) comes onto ``D`` through a spare gate, wired from the nearest
+  buffer of that reset net. Only the TAP resets asynchronously, so a spare
+  flop on ``tap_tck`` takes ``tap_trst_n`` on ``RESET_B`` instead.
+* Scan. Either the flop stays off the chains with ``SCE`` and ``SCD`` on the
+  tie net, which costs the faults that only it would observe, and the
+  change's record states them. Or it joins the nearest chain between two
+  neighbours on the same clock: the upstream neighbour's ``Q`` goes to its
+  ``SCD``, its ``Q`` to the downstream neighbour's ``SCD``, and its ``SCE``
+  to the ``scan_en`` net at its nearest buffer. The chain description and
+  the scan chain view are then written again with the new lengths, which
+  must stay within the chain targets.
+
+IDCODE tie pairs
+~~~~~~~~~~~~~~~~
+
+Bits 31 to 1 of the IDCODE come from 31 pairs of tie cells in
+``u_tap.u_idcode``, one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` a bit, of
+which only the cell that gives the bit's value is connected. Synthesis and the
+floorplan keep both cells of every pair. After global placement the 31 pairs
+are set FIRM in a bank of eight rows, four pairs a row in bit order, at the
+nearest free place to the centre of the connected cells, which the placer had
+pulled to the TAP's capture logic (``flow/idcode_ties.tcl``). The high cell of
+a pair stands left of the low cell, two sites apart. Via1 is drawn only on the
+connected cell's pin, so a bit is flipped by moving the end of its wire and
+its Via1 to the other cell, 2.88 um away, which changes Via1 and the wiring
+above it only. When the pairs were left to the detailed placer beside their
+connected cells, it moved all but 3 of the 31 open cells away from their
+partners (first placement of build p1). A later revision can change the
+version ``[31:28]`` or the manufacturer code ``[11:1]`` this way, on the metal
+and via layers alone.
 
 Power grid
 ----------

@@ -126,8 +126,10 @@ must come from one source in scan.
 Memory BIST is run through the TAP with the BIST_RUN and BIST_STATUS
 instructions, in 5,253 ``clk`` cycles. The BIST view (``doc/views/bist.txt``)
 gives the TAP sequence, one TCK cycle a line, with the TDO of a passing part.
-The IDCODE value carries a manufacturer field of zero, which the chip's
-integration replaces with its own code.
+The IDCODE value carries a manufacturer field of zero. Each of IDCODE bits
+31 to 1 comes from its own pair of tie cells, so the chip's code can be set
+in the block by a metal-only change that moves the bits' connections within
+their pairs (floorplan document, section Spare cells).
 
 In scan the stream data inputs and ``pt_in`` are blocked (the logic reads
 zero), and the six handshake inputs are seen through wrapper registers on
@@ -204,7 +206,8 @@ Known limits
    * - The timing models hold no test mode and no crossing.
      - They are written for the function; the SDC files carry the rest.
    * - The IDCODE manufacturer field is zero.
-     - The chip's code is not known to the block.
+     - The chip's code is not known to the block. A metal-only change can
+       set it through the IDCODE tie pairs.
    * - The kit's density rules were not run.
      - The flow draws no metal fill; the chip's fill covers the block.
 

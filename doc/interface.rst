@@ -78,6 +78,26 @@ first words are then accepted in the same cycle. The two streams therefore
 always start a field together, also after a reset or a BIST run in which one
 stream had gone further than the other.
 
+Note that while the block waits for a field start, each ``ready`` is decoded
+in the same cycle from the other stream's ``valid`` and ``first``, through
+logic alone:
+
+.. code-block:: text
+
+   cur_ready = !cur_first || (ref_valid && ref_first)
+   ref_ready = !ref_first || (cur_valid && cur_first)
+
+These paths run from port to port within one cycle, so they spend both
+3.3 ns port budgets at once. In sign-off run s8 of release 1.0, ``cur_first``
+to ``ref_ready`` (slack +0.425 ns) and ``ref_first`` to ``cur_ready``
+(+0.437 ns) were the second and third worst setup paths of the function
+mode. They also couple the two handshakes through the block. A frame-store
+controller that derives one stream's ``valid`` from the other stream's
+``ready`` closes a combinational loop at the chip. The controller must
+therefore drive ``valid`` and ``first`` of both streams from registers, or
+at least never from the other stream's ``ready``. Release 1.1 keeps this
+decode, and the first metal-only change on the 1.1 base is to register it.
+
 During a field, ``cur_ready`` is high whenever the current strip has a free
 slot, and ``ref_ready`` is high while the reference strip loads (before each
 block row). The block never takes more than 32,400 words of a field on either
@@ -280,7 +300,7 @@ LSB first: ``tap_tdi`` enters the top bit of the selected register and
      - IDCODE
      - identification
      - 32
-     - ``0x14D45001``
+     - ``0x24D45001``
      - no effect
    * - ``0100``
      - BIST_RUN
@@ -311,16 +331,21 @@ LSB first: ``tap_tdi`` enters the top bit of the selected register and
      - Value
    * - ``[31:28]``
      - version
-     - ``0x1``
+     - ``0x2`` in release 1.1 (``0x1`` in release 1.0)
    * - ``[27:12]``
      - part number
      - ``0x4D45``
    * - ``[11:1]``
      - manufacturer identity
-     - ``0x000``, which the chip's integration replaces with its own code
+     - ``0x000``, which a metal-only change can set to the chip's code
    * - ``[0]``
      - fixed by IEEE 1149.1
      - 1
+
+Each of bits 31 to 1 comes from its own pair of tie cells, one high and one
+low, of which only one is connected. The version and the manufacturer code
+can therefore change by a metal-only change, without new base layers
+(floorplan document, section Spare cells).
 
 BIST run. The run level lives in ``tap_tck`` and is cleared in
 Test-Logic-Reset and by ``tap_trst_n``. The core sees it through a

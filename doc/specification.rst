@@ -351,6 +351,9 @@ Units
      - Settings ring on ``ring_clk``, update into ``clk``
    * - ``me_tap``
      - TAP controller, IDCODE, BYPASS, BIST_RUN, BIST_STATUS
+   * - ``me_idcode``
+     - IDCODE bits 31 to 1 from a pair of kit tie cells each, so that the
+       version and manufacturer code can change on metal alone
    * - ``me_mbist``
      - March C- on all 15 macros through their BIST ports
    * - ``me_pass``
