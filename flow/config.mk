@@ -37,6 +37,8 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# Signal pins at the places of release 1.0 (generated from its final DEF)
+export PIN_FRAME = $(FLOW_DIR)/pin_frame.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
@@ -73,13 +75,15 @@ export CAP_MARGIN = 20
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pass_buffers.tcl
 
 # Clock tree. The Liberty fanout limit of 8 binds the leaves too, and the
-# tree builder spends skew on timing unless a limit bounds it. CTS_ARGS
+# tree builder spends skew on timing unless a limit bounds it. Leaves take
+# at most seven sinks, so that a metal-only change can hang a spare flop on
+# any leaf near it; at eight, 785 of the 885 leaves of build q1 were full. CTS_ARGS
 # replaces the flow's own flags, so all of them are given here.
 # Balanced against the flops behind the SRAM clock gates, the tree of clk
 # took 2.9 to 3.2 ns, and in scan every input then needed over 3 ns of hold
 # delay, more than the bus's function budget leaves. Without that balancing
 # the gated flops come about 0.6 ns late and the tree takes 2.0 to 2.8 ns.
-export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_SIZE = 7
 export CTS_BUF_DISTANCE = 100
 export CTS_MAX_SKEW = 0.3
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \

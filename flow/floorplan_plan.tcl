@@ -15,3 +15,14 @@ proc snap_to_grid {value} {
   set grid 0.005
   return [format %.3f [expr {round($value / $grid) * $grid}]]
 }
+
+# Whether a box {x0 x1 y0 y1} overlaps any of a list of such boxes
+proc boxes_overlap {boxes x0 x1 y0 y1} {
+  foreach box $boxes {
+    lassign $box bx0 bx1 by0 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 1
+    }
+  }
+  return 0
+}

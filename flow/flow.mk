@@ -67,7 +67,7 @@ $(STAMPS)/%.sha256: FORCE
 R = $(FLOW_RESULTS)
 FLOORPLAN_SCRIPTS = flow/scan_keep.tcl $(addprefix flow/,floorplan_plan.tcl macro_place.tcl tapcell.tcl tracks.tcl \
   pdn.tcl supply_pins.tcl scan_swap.tcl)
-PLACE_SCRIPTS = $(addprefix flow/,pins.tcl scan_stitch.tcl global_place_post.tcl idcode_ties.tcl spare_cells.tcl \
+PLACE_SCRIPTS = $(addprefix flow/,pins.tcl pin_frame.tcl scan_stitch.tcl global_place_post.tcl idcode_ties.tcl spare_cells.tcl \
   floorplan_plan.tcl pass_buffers.tcl)
 
 # Synthesis

@@ -5,6 +5,8 @@
 # logic. In each pair the high cell stands left of the low cell, two sites
 # apart, so that a metal-only change can move a bit's wire from one cell of
 # the pair to the other.
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+
 set tie_block [ord::get_db_block]
 set tie_db [ord::get_db]
 set tie_dbu [$tie_block getDbUnitsPerMicron]
@@ -67,15 +69,6 @@ foreach inst [$tie_block getInsts] {
     lappend blocked [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
-proc tie_clear {blocked x0 x1 y0 y1} {
-  foreach box $blocked {
-    lassign $box bx0 bx1 by0 by1
-    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-      return 0
-    }
-  }
-  return 1
-}
 
 # Nearest legal place for the bank, searched outward from the centre
 set place {}
@@ -114,7 +107,7 @@ foreach offset [lsort -integer -index 0 $offsets] {
   if {[llength [lsort -unique [lmap span $spans {lindex $span 0}]]] != 1} {
     continue
   }
-  if {![tie_clear $blocked [expr {$x0 - $tie_gap}] [expr {$x0 + $bank_width + $tie_gap}] $y0 \
+  if {[boxes_overlap $blocked [expr {$x0 - $tie_gap}] [expr {$x0 + $bank_width + $tie_gap}] $y0 \
       [expr {$y0 + $bank_rows * $row_step}]]} {
     continue
   }
@@ -132,6 +125,7 @@ foreach pair $tie_pairs {
   lassign [lindex $place [expr {$index / $tie_pairs_per_row}]] x y orient
   set x [expr {$x + ($index % $tie_pairs_per_row) * ($pair_width + $tie_gap)}]
   foreach inst [list $high $low] {
+    $inst setPlacementStatus PLACED
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM

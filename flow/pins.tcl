@@ -6,6 +6,31 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# From release 1.1 every signal pin keeps its release 1.0 place, so that a
+# chip laid out around 1.0 takes a later revision unchanged. The rules below
+# made those places, and serve a new outline when PIN_FRAME is not set.
+if {[info exists ::env(PIN_FRAME)] && $::env(PIN_FRAME) ne ""} {
+  source $::env(PIN_FRAME)
+  set placed 0
+  foreach pin $pin_frame {
+    lassign $pin name layer x y width height
+    if {[llength [get_ports -quiet $name]] != 1} {
+      utl::error FLW 23 "Pin $name of the pin frame is no port of the block."
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  set signal_ports [llength [get_ports -quiet *]]
+  foreach supply {VDD VSS} {
+    incr signal_ports -[llength [get_ports -quiet $supply]]
+  }
+  if {$placed != $signal_ports} {
+    utl::error FLW 24 "The pin frame places $placed pins, and the block has $signal_ports signal ports."
+  }
+  utl::info FLW 25 "$placed signal pins placed from the pin frame [file tail $::env(PIN_FRAME)]."
+  return
+}
+
 proc bank_box {block pattern} {
   set box {}
   foreach inst [$block getInsts] {

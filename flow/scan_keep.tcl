@@ -29,13 +29,18 @@ if {$select_count != 6} {
   error "scan keep: found $select_count wrapper multiplexers, expected 6"
 }
 
-# The IDCODE tie cell pairs stay as drawn: the floorplan would remove the
-# open cell of each pair as dead logic and give the connected one's load a
-# tie cell of its own.
+# The IDCODE tie cell pairs stay as drawn, with their nets: the floorplan
+# would remove the open cell of each pair as dead logic and give the
+# connected one's load a tie cell of its own.
 set tie_count 0
 foreach inst [$keep_block getInsts] {
   if {[regexp {^u_tap[./]u_idcode[./]g_bit\\?\[([0-9]+)\\?\][./]u_(high|low)$} [$inst getName]]} {
     $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
     incr tie_count
   }
 }

@@ -166,15 +166,6 @@ proc spare_row_covers {rows_at y x0 x1} {
 set row_step [expr {int(round($row_height * $spare_dbu))}]
 set row_origin [lindex [lsort -integer [dict keys $rows_at]] 0]
 set taken {}
-proc spare_overlaps {boxes x0 x1 y0 y1} {
-  foreach box $boxes {
-    lassign $box bx0 bx1 by0 by1
-    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # Offsets tried around a point, nearest first
 set offsets {}
@@ -210,10 +201,10 @@ foreach point $points {
     set ux1 [spare_um $x1]
     set uy0 [spare_um $y_lower]
     set uy1 [spare_um [expr {$y_upper + $row_step}]]
-    if {[spare_overlaps $region_boxes [expr {$ux0 - 1.0}] [expr {$ux1 + 1.0}] $uy0 $uy1]} {
+    if {[boxes_overlap $region_boxes [expr {$ux0 - 1.0}] [expr {$ux1 + 1.0}] $uy0 $uy1]} {
       continue
     }
-    if {[spare_overlaps $taken [expr {$ux0 - 5.0}] [expr {$ux1 + 5.0}] $uy0 $uy1]} {
+    if {[boxes_overlap $taken [expr {$ux0 - 5.0}] [expr {$ux1 + 5.0}] $uy0 $uy1]} {
       continue
     }
     lappend taken [list $ux0 $ux1 $uy0 $uy1]
