@@ -184,28 +184,29 @@ spare-checks-negative: $(FINAL)/6_final.def
 	grep -qF "spare flop spare_011_flop: SCD is on spare_012_tie_lo, not on spare_011_tie_lo" $(NEGATIVE_SPARES)/check_scan.log
 
 # The fixed frame of the layout (die, tracks, macros, pins, supply straps and
-# the view LEF) against a reference release, named by REFERENCE_DEF and
-# REFERENCE_LEF (its final DEF and its view LEF)
-BASE_COMPARE = python3 scripts/compare_base.py $(REFERENCE_DEF) $(FINAL)/6_final.def \
-  --reference-lef $(REFERENCE_LEF) --lef $(VIEWS_DIR)/$(DESIGN).lef
+# vias, rails and the view LEF) against release 1.0. Its frame file was
+# written once from the release build by compare_base.py --write-frame; the
+# rails may be one site shorter at the west and east die edges.
+FRAME_REFERENCE ?= tests/cases/frame_release_1_0.json
+BASE_COMPARE = python3 scripts/compare_base.py --edge-cut 0.48
 
 base-compare: $(FINAL)/6_final.def $(VIEWS_DIR)/$(DESIGN).lef
-	@test -n "$(REFERENCE_DEF)" && test -n "$(REFERENCE_LEF)" \
-	  || { echo "base-compare: give REFERENCE_DEF and REFERENCE_LEF of the reference release"; exit 1; }
-	$(BASE_COMPARE)
+	$(BASE_COMPARE) $(FRAME_REFERENCE) $(FINAL)/6_final.def --lef $(VIEWS_DIR)/$(DESIGN).lef
 
-# The same comparison must fail against a copy of the final DEF with the pin
-# pt_in[0] moved 1 mm north.
+# The same comparison must fail on a copy of the final DEF with the pin
+# pt_in[0] moved 1 mm north and a rail in mid-core removed.
 NEGATIVE_BASE = $(BUILD)/negative/base_compare
 
 base-compare-negative: $(FINAL)/6_final.def $(VIEWS_DIR)/$(DESIGN).lef
 	mkdir -p $(NEGATIVE_BASE)
-	sed -e '/^    - pt_in\[0\] + NET/,/;/s/+ FIXED ( \([0-9]*\) \([0-9]*\) )/+ FIXED ( \1 1\2 )/' $(FINAL)/6_final.def \
-	  > $(NEGATIVE_BASE)/reference.def
-	! python3 scripts/compare_base.py $(NEGATIVE_BASE)/reference.def $(FINAL)/6_final.def \
-	  --reference-lef $(VIEWS_DIR)/$(DESIGN).lef --lef $(VIEWS_DIR)/$(DESIGN).lef > $(NEGATIVE_BASE)/check.log
+	sed -e '/^    - pt_in\[0\] + NET/,/;/s/+ \(FIXED\|PLACED\) ( \([0-9]*\) \([0-9]*\) )/+ \1 ( \2 1\3 )/' \
+	  -e '0,/NEW Metal1 440 + SHAPE FOLLOWPIN ( 1982880 /{/NEW Metal1 440 + SHAPE FOLLOWPIN ( 1982880 /d}' \
+	  $(FINAL)/6_final.def > $(NEGATIVE_BASE)/6_final.def
+	! $(BASE_COMPARE) $(FRAME_REFERENCE) $(NEGATIVE_BASE)/6_final.def --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	  > $(NEGATIVE_BASE)/check.log
 	cat $(NEGATIVE_BASE)/check.log
-	grep -q "pins    525 items, DIFFERENT" $(NEGATIVE_BASE)/check.log
+	grep -q "pins    525 items in the reference, 525 here, DIFFERENT" $(NEGATIVE_BASE)/check.log
+	grep -q "rail expected but missing" $(NEGATIVE_BASE)/check.log
 
 # Placed instances by class and cell area, beside the synthesized netlist's counts
 .PHONY: census
@@ -277,7 +278,7 @@ ci:
 
 checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift \
   scan-capture scan-capture-negative input-faults ir-bist views-check views-check-negative text-views-check \
-  gds-inside gds-inside-negative spare-checks spare-checks-negative base-compare-negative
+  gds-inside gds-inside-negative spare-checks spare-checks-negative base-compare base-compare-negative
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
