@@ -254,9 +254,10 @@ Clock tree
 ----------
 
 ``clk`` enters at the west end of the south opening and the tree builder
-takes it through the channels to band N, with clusters of at most eight
-sinks (the Liberty fanout limit) and a skew limit of 0.3 ns. The ring and
-TAP clocks get trees of their own.
+takes it through the channels to band N, with clusters of at most seven
+sinks and a skew limit of 0.3 ns. The Liberty fanout limit is eight, and
+from release 1.1 the leaves keep one place free for a spare flop (section
+Spare cells). The ring and TAP clocks get trees of their own.
 
 The flops behind the 30 SRAM clock gates are left out of the balancing.
 Balanced against them, the tree of ``clk`` took 2.9 to 3.2 ns at the slow
@@ -500,14 +501,19 @@ routing its inputs and output to the logic. The cluster has only a tie-low
 cell, so an input that must sit high takes the output of a spare inverter
 of the cluster or a nearby tie-high net. The buffer drives a long wire or a
 heavy load, and the hold delay cell mends a hold miss that the change
-causes, on the failing path near its endpoint.
+causes, on the failing path near its endpoint. Antenna diodes are cells, so
+a metal-only change mends an antenna fault on its new wiring by a jump to a
+higher layer near the gate, never by a diode.
 
 The spare flop needs a clock, a reset and a decision on scan:
 
 * Clock. ``CLK`` moves to the output net of a nearby leaf buffer of the tree
   that the new logic runs on (gated or not), one that drives fewer than
-  eight sinks, the Liberty fanout limit. Timing then checks setup, hold and
-  skew with the new sink at both corners.
+  eight sinks, the Liberty fanout limit. The tree builder keeps at most
+  seven sinks on a leaf (section Clock tree), so every leaf has room for
+  one, and the spare check reports the distance from each spare flop to the
+  nearest such leaf of ``clk``. Timing then checks setup, hold and skew with
+  the new sink at both corners.
 * Reset. The spare flop sits in reset now, since ``RESET_B`` is tied low. As
   on the functional flops, ``RESET_B`` goes to a tie-high net, and the
   synchronous reset of the flop's domain (``func_rst`` or ``core_rst`` for

@@ -70,7 +70,10 @@ Note that while the block waits for a field, ``cur_ready`` and ``ref_ready``
 depend in the same cycle on the other stream's ``valid`` and ``first``. This
 is how both first words are taken together. The path from those inputs to
 the two ready outputs is timed within the port budgets, so the frame-store
-controller must keep its own logic on both sides within them.
+controller must keep its own logic on both sides within them, and no
+``ready`` may reach the ``valid`` or ``first`` of either stream in the same
+cycle, or a combinational loop closes (*Rasalgethi-ME interface*, section
+Luma input streams).
 
 Clocks and resets
 -----------------

@@ -91,12 +91,19 @@ These paths run from port to port within one cycle, so they spend both
 3.3 ns port budgets at once. In sign-off run s8 of release 1.0, ``cur_first``
 to ``ref_ready`` (slack +0.425 ns) and ``ref_first`` to ``cur_ready``
 (+0.437 ns) were the second and third worst setup paths of the function
-mode. They also couple the two handshakes through the block. A frame-store
-controller that derives one stream's ``valid`` from the other stream's
-``ready`` closes a combinational loop at the chip. The controller must
-therefore drive ``valid`` and ``first`` of both streams from registers, or
-at least never from the other stream's ``ready``. Release 1.1 keeps this
-decode, and the first metal-only change on the 1.1 base is to register it.
+mode. They also couple the two handshakes through the block. Each
+``ready`` depends on the ``first`` of its own stream and on the ``valid``
+and ``first`` of the other, so a frame-store controller that derives any of
+these four inputs from either ``ready`` in the same cycle closes a
+combinational loop at the chip. The controller must drive ``valid`` and
+``first`` of both streams from registers, or at least from logic that no
+``ready`` reaches.
+
+Release 1.1 keeps this decode. It is the planned first metal-only change on
+the 1.1 base, whose design and testbench case are still to be made. A plain
+register on the decode is not enough. A word with ``first`` low accepted
+just before the field start would leave ``ready`` high for one more cycle,
+so that word 0 of one stream could be accepted alone and dropped.
 
 During a field, ``cur_ready`` is high whenever the current strip has a free
 slot, and ``ref_ready`` is high while the reference strip loads (before each
