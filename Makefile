@@ -28,7 +28,8 @@ include tools/equivalence.mk
 .PHONY: all cases cases-check model-test bench bench-long signoff-early place-checks place-checks-negative equivalence-negative \
   layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift scan-capture \
   scan-capture-negative input-faults ir-bist views-check views-check-negative integration-tables negative-checks \
-  gds-inside gds-inside-negative spare-checks spare-checks-negative base-compare base-compare-negative ci checks signoff
+  gds-inside gds-inside-negative spare-checks spare-checks-negative spare-use-negative idcode-ties-negative \
+  base-compare base-compare-negative ci checks signoff
 
 all: gds eco views pictures
 
@@ -67,7 +68,9 @@ bench-long:
 	  echo "bench-long: $$name passes"; \
 	done
 
-# Placed design: legal macros, supplies, constraints and taps
+# Placed design: legal macros, supplies, constraints, taps, spare clusters and
+# the IDCODE tie bank. The spare flops' clock slots wait for the final layout,
+# because the placed one has no clock tree yet.
 
 PLACE_CHECK_ENV = $(LEF_ENV) STAGE_DEF=$(R)/3_place.def
 
@@ -76,7 +79,8 @@ place-checks: $(R)/3_place.def
 	python3 scripts/check_layout.py $(R)/3_place.def --config flow/config.mk --utilization 48 56
 	python3 scripts/pending_gate.py check_scan -- \
 	  python3 scripts/check_scan.py $(R)/3_place.def --description $(R)/scan_chains.json --scan-enable-fanout 1000
-	python3 scripts/check_spares.py $(R)/3_place.def --clusters $(SPARE_CLUSTERS)
+	python3 scripts/check_spares.py $(R)/3_place.def --clusters $(SPARE_CLUSTERS) --no-clock-slots
+	python3 scripts/check_idcode_ties.py $(R)/3_place.def
 
 # The same check must fail on a copy with one macro moved onto another.
 place-checks-negative: $(R)/3_place.def
@@ -155,33 +159,90 @@ gds-inside-negative: $(FINAL)/6_final.gds $(FINAL)/6_final.def
 	grep -e "error:" -e "check_gds_inside:" $(NEGATIVE_GDS)/check.log
 	grep -qF "8/0 Metal1.drawing reaches 1.000 um past the east edge, 1 shape, in $(DESIGN) (1)" $(NEGATIVE_GDS)/check.log
 
-# Spare clusters: mix, tie nets, scan, reach and area share
+# Spare clusters (mix, tie nets, scan, reach, area share and clock slots)
+# and the IDCODE tie bank. Spare cells that a metal-only change has taken
+# into the logic are listed in SPARE_USE.
 SPARE_CLUSTERS = 122
+SPARE_USE = flow/spare_use.txt
 
 spare-checks: $(FINAL)/6_final.def
-	python3 scripts/check_spares.py $(FINAL)/6_final.def --clusters $(SPARE_CLUSTERS)
+	python3 scripts/check_spares.py $(FINAL)/6_final.def --clusters $(SPARE_CLUSTERS) --spare-use $(SPARE_USE)
+	python3 scripts/check_idcode_ties.py $(FINAL)/6_final.def
 
 # The same checks must fail on a copy without cluster 007, with an input of
-# cluster 003 left open and the SCD of spare_011_flop on the tie net of
-# cluster 012, and the layout itself under a smaller radius and area bar.
+# cluster 003 left open, the SCD of spare_011_flop on the tie net of cluster
+# 012 and spare_005_mux placed but not FIXED, and on the layout itself under
+# a smaller radius, area bar and clock slot radius. The negatives read an
+# empty list of spare cells in use, so that a later entry in SPARE_USE
+# changes none of them.
 NEGATIVE_SPARES = $(BUILD)/negative/spares
+NO_SPARE_USE = --spare-use /dev/null
 
 spare-checks-negative: $(FINAL)/6_final.def
 	mkdir -p $(NEGATIVE_SPARES)
 	awk '/^ *- spare_007_/ {skip = 1} !skip {print} skip && /;[ \t]*$$/ {skip = 0}' $(FINAL)/6_final.def \
 	  | sed -e 's/ ( spare_003_nand_a A )//' -e 's/ ( spare_011_flop SCD )//' \
-	    -e 's/^\( *- spare_012_tie_lo\) /\1 ( spare_011_flop SCD ) /' > $(NEGATIVE_SPARES)/6_final.def
-	! python3 scripts/check_spares.py $(NEGATIVE_SPARES)/6_final.def > $(NEGATIVE_SPARES)/check.log
-	! python3 scripts/check_spares.py $(FINAL)/6_final.def --radius 100 --max-share 1 >> $(NEGATIVE_SPARES)/check.log
-	! python3 scripts/check_scan.py $(NEGATIVE_SPARES)/6_final.def > $(NEGATIVE_SPARES)/check_scan.log
+	    -e 's/^\( *- spare_012_tie_lo\) /\1 ( spare_011_flop SCD ) /' \
+	    -e '/^ *- spare_005_mux /s/+ FIXED /+ PLACED /' > $(NEGATIVE_SPARES)/6_final.def
+	! python3 scripts/check_spares.py $(NEGATIVE_SPARES)/6_final.def $(NO_SPARE_USE) > $(NEGATIVE_SPARES)/check.log
+	! python3 scripts/check_spares.py $(FINAL)/6_final.def $(NO_SPARE_USE) --radius 100 --max-share 1 \
+	  --clock-slot-radius 10 >> $(NEGATIVE_SPARES)/check.log
+	! python3 scripts/check_scan.py $(NEGATIVE_SPARES)/6_final.def $(NO_SPARE_USE) > $(NEGATIVE_SPARES)/check_scan.log
 	grep -h -e "error:" -e "check_spares:" -e "check_scan:" $(NEGATIVE_SPARES)/check.log $(NEGATIVE_SPARES)/check_scan.log
 	grep -qE "clusters missing from the numbering 000 to [0-9]{3}: spare_007" $(NEGATIVE_SPARES)/check.log
 	grep -qF "spare_003_nand_a A is on no net, not on spare_003_tie_lo" $(NEGATIVE_SPARES)/check.log
 	grep -qF "spare_011_flop SCD is on spare_012_tie_lo, not on spare_011_tie_lo" $(NEGATIVE_SPARES)/check.log
 	grep -qF "spare flops with SCD, SCE or CLK off their tie net" $(NEGATIVE_SPARES)/check.log
+	grep -qF "spare cells not FIXED (FIRM), such as spare_005_mux (PLACED)" $(NEGATIVE_SPARES)/check.log
 	grep -qF "standard cells farther than 100 um from every cluster centre" $(NEGATIVE_SPARES)/check.log
 	grep -qF "of the standard cell area, over 1%" $(NEGATIVE_SPARES)/check.log
+	grep -qF "spare flops without a clk leaf of fewer than 8 sinks within 10 um" $(NEGATIVE_SPARES)/check.log
 	grep -qF "spare flop spare_011_flop: SCD is on spare_012_tie_lo, not on spare_011_tie_lo" $(NEGATIVE_SPARES)/check_scan.log
+
+# A copy with spare_011_flop stitched into the nearest chain link passes the
+# scan check when the list of spare cells in use names it and fails when the
+# list is empty. check_spares then finds no fault of that flop, though its
+# reach may fail because the cluster in use is left out of it.
+NEGATIVE_SPARE_USE = $(BUILD)/negative/spare_use
+
+spare-use-negative: $(FINAL)/6_final.def
+	mkdir -p $(NEGATIVE_SPARE_USE)
+	python3 scripts/make_spare_chain_copy.py $(FINAL)/6_final.def $(NEGATIVE_SPARE_USE)/6_final.def --flop spare_011_flop
+	echo spare_011_flop > $(NEGATIVE_SPARE_USE)/spare_use.txt
+	python3 scripts/check_scan.py $(NEGATIVE_SPARE_USE)/6_final.def --spare-use $(NEGATIVE_SPARE_USE)/spare_use.txt \
+	  > $(NEGATIVE_SPARE_USE)/check_scan_listed.log
+	! python3 scripts/check_scan.py $(NEGATIVE_SPARE_USE)/6_final.def $(NO_SPARE_USE) \
+	  > $(NEGATIVE_SPARE_USE)/check_scan.log
+	-python3 scripts/check_spares.py $(NEGATIVE_SPARE_USE)/6_final.def --spare-use $(NEGATIVE_SPARE_USE)/spare_use.txt \
+	  > $(NEGATIVE_SPARE_USE)/check_spares_listed.log
+	! python3 scripts/check_spares.py $(NEGATIVE_SPARE_USE)/6_final.def $(NO_SPARE_USE) \
+	  > $(NEGATIVE_SPARE_USE)/check_spares.log
+	tail -1 $(NEGATIVE_SPARE_USE)/check_scan_listed.log
+	grep -h -e "error:" -e "check_spares:" -e "check_scan:" $(NEGATIVE_SPARE_USE)/check_scan.log \
+	  $(NEGATIVE_SPARE_USE)/check_spares_listed.log $(NEGATIVE_SPARE_USE)/check_spares.log
+	grep -qF "spare flops in use 1 (1 on chains, counted as scan flops)" $(NEGATIVE_SPARE_USE)/check_scan_listed.log
+	grep -qF "spare flop spare_011_flop is on the chain" $(NEGATIVE_SPARE_USE)/check_scan.log
+	grep -qF "cells in use 1 in 1 clusters" $(NEGATIVE_SPARE_USE)/check_spares_listed.log
+	! grep -q "error: .*spare_011_" $(NEGATIVE_SPARE_USE)/check_spares_listed.log
+	grep -qF "spare_011_flop Q (output) is on spare_011_flop_scan, expected open" $(NEGATIVE_SPARE_USE)/check_spares.log
+
+# The IDCODE check must fail on a copy with the open cell of bit 12 moved
+# 100 um north and no longer FIXED, and with the wire of bit 1 on the other
+# cell of its pair. Both bits follow IDCODE 0x24D45001 (bit 12 high, bit 1
+# low).
+NEGATIVE_IDCODE = $(BUILD)/negative/idcode_ties
+
+idcode-ties-negative: $(FINAL)/6_final.def
+	mkdir -p $(NEGATIVE_IDCODE)
+	sed -e '/^ *- u_tap\.u_idcode\.g_bit\\\[12\\\]\.u_low /s/+ FIXED ( \([0-9]*\) \([0-9]*\) )/+ PLACED ( \1 1\2 )/' \
+	  -e 's/g_bit\\\[1\\\]\.u_low L_LO/BIT_1_SWAP/' -e 's/g_bit\\\[1\\\]\.u_high L_HI/g_bit\\[1\\].u_low L_LO/' \
+	  -e 's/BIT_1_SWAP/g_bit\\[1\\].u_high L_HI/' $(FINAL)/6_final.def > $(NEGATIVE_IDCODE)/6_final.def
+	! python3 scripts/check_idcode_ties.py $(NEGATIVE_IDCODE)/6_final.def > $(NEGATIVE_IDCODE)/check.log
+	grep -e "error:" -e "check_idcode_ties:" $(NEGATIVE_IDCODE)/check.log
+	grep -qF "1 of 62 IDCODE tie cells not FIXED (FIRM), such as u_tap.u_idcode.g_bit[12].u_low (PLACED)" \
+	  $(NEGATIVE_IDCODE)/check.log
+	grep -qF "bit 12: pair not in one row" $(NEGATIVE_IDCODE)/check.log
+	grep -qF "bit 1: the high cell is connected, IDCODE 0x24D45001 needs the low cell" $(NEGATIVE_IDCODE)/check.log
 
 # The fixed frame of the layout (die, tracks, macros, pins, supply straps and
 # vias, rails and the view LEF) against release 1.0. Its frame file was
@@ -278,7 +339,8 @@ ci:
 
 checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift \
   scan-capture scan-capture-negative input-faults ir-bist views-check views-check-negative text-views-check \
-  gds-inside gds-inside-negative spare-checks spare-checks-negative base-compare base-compare-negative
+  gds-inside gds-inside-negative spare-checks spare-checks-negative spare-use-negative idcode-ties-negative \
+  base-compare base-compare-negative
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=

@@ -36,7 +36,7 @@ $(TEXT_VIEWS_WORK_DIR)/bist.log: $(BIST_BENCH)
 	  || (tail -20 $@.new; exit 1)
 	mv $@.new $@
 
-$(VIEWS_DIR)/bist.txt: $(BIST_VIEW_LOG) scripts/write_bist_view.py rtl/me_mbist.sv rtl/me_tap.sv \
+$(VIEWS_DIR)/bist.txt: $(BIST_VIEW_LOG) scripts/write_bist_view.py rtl/me_mbist.sv rtl/me_tap.sv rtl/me_idcode.sv \
   rtl/motion_estimator.sv rtl/me_sram_512x64.sv rtl/me_sram_512x32.sv doc/specification.rst
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/write_bist_view.py --log $(BIST_VIEW_LOG) --run "$(BIST_VIEW_RUN)" --rtl rtl \

@@ -151,22 +151,31 @@ def main():
         print(f"check_layout: FAIL, {error}")
         return 1
 
-    # Core from the layout settings. The rows no longer span it, because the
-    # rows at the west and east die edges are cut back by a site.
+    # Core from the layout settings where they give it, since the rows at the
+    # west and east die edges are cut back by a site and no longer span it;
+    # else from the rows.
     if not design.rows or design.die is None:
         print("check_layout: FAIL, the DEF has no rows or no die area")
         return 1
-    match = re.search(r"^export CORE_AREA\s*=\s*(.*)$", open(args.config).read(), re.M)
-    if not match or len(match.group(1).split()) != 4:
-        print(f"check_layout: FAIL, no CORE_AREA of four numbers in {args.config}")
-        return 1
-    core = [float(value) for value in match.group(1).split()]
     rows_box = [min(r[1] for r in design.rows), min(r[2] for r in design.rows),
                 max(r[1] + r[3] * r[5] for r in design.rows),
                 max(r[2] + (r[4] - 1) * r[6] + macros[r[0]].height for r in design.rows)]
-    if (rows_box[0] < core[0] - 0.01 or rows_box[1] < core[1] - 0.01
-            or rows_box[2] > core[2] + 0.01 or rows_box[3] > core[3] + 0.01):
-        problems.append(f"rows reach past the core {core}")
+    match = re.search(r"^export CORE_AREA\s*=(.*)$", open(args.config).read(), re.M)
+    if match:
+        try:
+            core = [float(value) for value in match.group(1).split()]
+        except ValueError:
+            core = []
+        if len(core) != 4:
+            print(f"check_layout: FAIL, CORE_AREA in {args.config} is not four numbers")
+            return 1
+        notes.append(f"core from CORE_AREA in {os.path.basename(args.config)}")
+        if (rows_box[0] < core[0] - 0.01 or rows_box[1] < core[1] - 0.01
+                or rows_box[2] > core[2] + 0.01 or rows_box[3] > core[3] + 0.01):
+            problems.append(f"rows reach past the core {core}")
+    else:
+        core = rows_box
+        notes.append("core from the rows (no CORE_AREA in the settings)")
     core_width, core_height = core[2] - core[0], core[3] - core[1]
 
     # Utilization and outline

@@ -6,6 +6,7 @@ import json
 import re
 import sys
 
+from check_spares import SPARE_USE, read_spare_use
 from layout_db import LayoutError, default_lefs, plain, read_def, read_lefs
 
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
@@ -166,11 +167,13 @@ def main():
     parser.add_argument("--scan-enable-fanout", type=int, default=8,
                         help="largest fanout of a net in the scan_en tree")
     parser.add_argument("--description", help="chain description written by the stitching, compared when given")
+    parser.add_argument("--spare-use", default=SPARE_USE, help="list of spare cells in use (default: flow/spare_use.txt)")
     args = parser.parse_args()
 
     try:
         macros, _, _ = read_lefs(args.lef or default_lefs())
         design = read_def(args.def_file)
+        used = read_spare_use(args.spare_use)
     except (LayoutError, OSError) as error:
         print(f"check_scan: FAIL, {error}")
         return 1
@@ -180,10 +183,13 @@ def main():
 
     scan_flops = set()
     spare_flops = set()
+    used_flops = set()
     for name, component in design.components.items():
         if keep_out.search(name):
             continue
-        if SCAN_FLOP.match(component.master) and SPARE.match(name):
+        if SCAN_FLOP.match(component.master) and SPARE.match(name) and name in used:
+            used_flops.add(name)
+        elif SCAN_FLOP.match(component.master) and SPARE.match(name):
             spare_flops.add(name)
         elif SCAN_FLOP.match(component.master):
             scan_flops.add(name)
@@ -191,8 +197,11 @@ def main():
             problems.append(f"{name}: {component.master} is not a scan flop")
     if not scan_flops:
         problems.append("no scan flops in the design")
+    missing = sorted(name for name in used if name not in design.components)
+    if missing:
+        problems.append(f"{len(missing)} cells of {args.spare_use} not in the design, such as {missing[0]}")
 
-    # Spare flops stay off the chains, with scan and clock pins on their cluster's tie net
+    # Spare flops not in use stay off the chains, with scan and clock pins on their cluster's tie net
     for name in sorted(spare_flops):
         tie_net = SPARE.match(name).group(1) + "_tie_lo"
         for pin in ("SCD", "SCE", "CLK"):
@@ -303,7 +312,8 @@ def main():
                 stack.append((netlist.net(inst, output), invert ^ bool(INVERTER.match(master))))
     if enable is None:
         problems.append("scan_en has no net")
-    unreached = sorted(scan_flops - reached)
+    used_chained = used_flops & set(owner)
+    unreached = sorted((scan_flops | used_chained) - reached)
     if unreached:
         problems.append(f"{len(unreached)} scan flops without scan_en on SCE, such as {unreached[0]}")
     gates = sorted(n for n, c in design.components.items() if c.master == "sg13g2_slgcp_1")
@@ -329,6 +339,7 @@ def main():
 
     print(f"check_scan: {args.def_file}")
     print(f"  scan flops {len(scan_flops)}, spare flops {len(spare_flops)} (left out), "
+          f"spare flops in use {len(used_flops)} ({len(used_chained)} on chains, counted as scan flops), "
           f"chains traced {len(chains)} of {args.chains}")
     for index in sorted(chains):
         elements = chains[index]

@@ -2,6 +2,7 @@
 """Spare cell clusters of a placed or routed DEF: mix, ties, scan, reach and area."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -29,10 +30,30 @@ TIE_PIN = "L_LO"
 FLOP_TIED = ("CLK", "D", "SCD", "SCE", "RESET_B")
 SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+CLOCK_PINS = ("CLK", "GATE", "GATE_N")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SPARE_USE = os.path.join(ROOT, "flow", "spare_use.txt")
 
 
-def cluster_problems(index, members, design, macros):
-    """Mix and connections of one cluster."""
+def read_spare_use(path):
+    """Spare instances that a change has taken into the logic, one a line."""
+    used = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 1 or not SPARE.match(words[0]):
+                raise LayoutError(f"{path}:{number}: expected one spare instance (spare_NNN_KIND), "
+                                  f"got {line.strip()!r}")
+            used.add(words[0])
+    return used
+
+
+def cluster_problems(index, members, design, macros, used):
+    """Mix and connections of one cluster; cells in use keep only their mix and tie driver."""
     problems = []
     prefix = f"spare_{index:03d}"
     tie_net = f"{prefix}_tie_lo"
@@ -49,6 +70,7 @@ def cluster_problems(index, members, design, macros):
     expected = set()
     for kind, component in sorted(members.items()):
         macro = macros[component.master]
+        deviations = []
         for pin, direction in sorted(macro.pins.items()):
             net = component.pins.get(pin)
             if kind == "tie" and pin == TIE_PIN:
@@ -58,9 +80,13 @@ def cluster_problems(index, members, design, macros):
             elif direction == "INPUT" or (kind == "flop" and pin in FLOP_TIED):
                 expected.add((component.name, pin))
                 if net != tie_net:
-                    problems.append(f"{component.name} {pin} is on {net or 'no net'}, not on {tie_net}")
+                    deviations.append(f"{component.name} {pin} is on {net or 'no net'}, not on {tie_net}")
             elif net is not None:
-                problems.append(f"{component.name} {pin} ({direction.lower()}) is on {net}, expected open")
+                deviations.append(f"{component.name} {pin} ({direction.lower()}) is on {net}, expected open")
+        if component.name not in used:
+            problems += deviations
+        elif kind != "tie" and not deviations:
+            problems.append(f"{component.name} is listed as in use but is still tied off with its outputs open")
         if kind == "flop":
             for pin in FLOP_TIED:
                 if pin not in macro.pins:
@@ -72,18 +98,24 @@ def cluster_problems(index, members, design, macros):
         problems.append(f"{prefix}: no net {tie_net}")
         return problems
     drivers = []
+    outside = 0
+    tie_used = f"{prefix}_tie" in used
     for inst, pin in connections:
         if inst is None:
             problems.append(f"{tie_net} reaches port {pin}")
             continue
         if (inst, pin) not in expected:
-            problems.append(f"{tie_net} reaches {inst} {pin}, outside the cluster's inputs")
+            outside += 1
+            if not tie_used:
+                problems.append(f"{tie_net} reaches {inst} {pin}, outside the cluster's inputs")
         component = design.components.get(inst)
         macro = macros.get(component.master) if component else None
         if macro and macro.pins.get(pin) == "OUTPUT":
             drivers.append(f"{inst} {pin}")
     if drivers != [f"{prefix}_tie {TIE_PIN}"]:
         problems.append(f"{tie_net} is driven by {', '.join(drivers) or 'nothing'}, expected {prefix}_tie {TIE_PIN} only")
+    if tie_used and not outside:
+        problems.append(f"{prefix}_tie is listed as in use but {tie_net} reaches only the cluster's inputs")
     return problems
 
 
@@ -104,6 +136,96 @@ def nearest(points, centres, metric):
     return distances, which
 
 
+def clock_leaves(design, macros, port):
+    """Leaf nets of a clock's tree: driven by a buffer or inverter and reaching a register's clock pin.
+
+    Returns (net, driver, driver centre, sink count, behind a clock gate) for each leaf.
+    """
+    net = design.pins.get(port, {}).get("net")
+    if net is None:
+        raise LayoutError(f"no net on the clock port {port}")
+    leaves = []
+    stack = [(net, None, False)]
+    seen = set()
+    while stack:
+        net, driver, gated = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        sinks = 0
+        registers = 0
+        for inst, pin in design.nets.get(net, []):
+            if inst is None or inst == driver:
+                continue
+            sinks += 1
+            master = design.components[inst].master
+            if REPEATER.match(master):
+                output = design.components[inst].pins.get("Y" if "_inv_" in master else "X")
+                if output:
+                    stack.append((output, inst, gated))
+            elif CLOCK_GATE.match(master) and pin == "CLK":
+                output = design.components[inst].pins.get("GCLK")
+                if output:
+                    stack.append((output, inst, True))
+            elif pin in CLOCK_PINS:
+                registers += 1
+        if driver is not None and registers and REPEATER.match(design.components[driver].master):
+            component = design.components[driver]
+            x0, y0, x1, y1 = placed_box(component, macros[component.master])
+            leaves.append((net, driver, ((x0 + x1) / 2, (y0 + y1) / 2), sinks, gated))
+    return leaves
+
+
+def clock_slots(design, macros, flops, port, fanout, radius, every):
+    """Nearest leaf with a free slot for each spare flop; report lines and problems."""
+    lines = []
+    problems = []
+    leaves = clock_leaves(design, macros, port)
+    if not leaves:
+        problems.append(f"no clock tree leaves on {port} (buffers or inverters driving register clocks); "
+                        f"a DEF before the clock tree needs --no-clock-slots")
+        return lines, problems
+    free = [leaf for leaf in leaves if leaf[3] < fanout]
+    full = sum(leaf[3] >= fanout for leaf in leaves)
+    lines.append(f"  clock leaves of {port} {len(leaves)}, {len(free)} with fewer than {fanout} sinks "
+                 f"({sum(not leaf[4] for leaf in free)} of them ungated), {full} with {fanout} or more")
+    if not flops:
+        return lines, problems
+    if not free:
+        problems.append(f"no leaf of {port} has a free slot for the {len(flops)} spare flops")
+        return lines, problems
+
+    flop_points = []
+    for flop in flops:
+        x0, y0, x1, y1 = placed_box(flop, macros[flop.master])
+        flop_points.append(((x0 + x1) / 2, (y0 + y1) / 2))
+    points = numpy.array(flop_points)
+    figures = {}
+    for label, candidates in (("any", free), ("ungated", [leaf for leaf in free if not leaf[4]])):
+        if candidates:
+            distances, which = nearest(points, numpy.array([leaf[2] for leaf in candidates]), "manhattan")
+            figures[label] = (distances, which, candidates)
+    distances, which, candidates = figures["any"]
+    beyond = numpy.flatnonzero(distances > radius)
+    lines.append(f"  spare flop to the nearest leaf with a free slot (Manhattan): median "
+                 f"{numpy.median(distances):.1f} um, largest {distances.max():.1f} um "
+                 f"({flops[int(distances.argmax())].name}), {len(beyond)} of {len(flops)} over {radius:g} um")
+    if "ungated" in figures:
+        ungated = figures["ungated"][0]
+        lines.append(f"  the same to ungated leaves only, for information: median {numpy.median(ungated):.1f} um, "
+                     f"largest {ungated.max():.1f} um, {int((ungated > radius).sum())} over {radius:g} um")
+    if every:
+        for flop, distance, leaf in zip(flops, distances, which):
+            net, driver, _, sinks, gated = candidates[leaf]
+            lines.append(f"    {flop.name:16s} {distance:7.1f} um to {driver} ({sinks} sinks{', gated' if gated else ''})")
+    if len(beyond):
+        examples = ", ".join(f"{flops[i].name} {distances[i]:.1f} um ({candidates[which[i]][1]})"
+                             for i in beyond[numpy.argsort(-distances[beyond])][:5])
+        problems.append(f"{len(beyond)} spare flops without a {port} leaf of fewer than {fanout} sinks within "
+                        f"{radius:g} um: {examples}")
+    return lines, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF")
@@ -114,11 +236,21 @@ def main():
     parser.add_argument("--clusters", type=int, help="expected number of clusters")
     parser.add_argument("--max-extent", type=float, default=50.0,
                         help="largest width or height in um of a cluster's bounding box")
+    parser.add_argument("--spare-use", default=SPARE_USE, help="list of spare cells in use (default: flow/spare_use.txt)")
+    parser.add_argument("--clock", default="clk", help="clock port whose tree the spare flops join")
+    parser.add_argument("--clock-fanout", type=int, default=8, help="sinks of a full clock leaf")
+    parser.add_argument("--clock-slot-radius", type=float, default=150.0,
+                        help="largest Manhattan distance in um from a spare flop to a leaf with a free slot")
+    parser.add_argument("--list-slots", action="store_true",
+                        help="print every spare flop's nearest leaf with a free slot")
+    parser.add_argument("--no-clock-slots", action="store_true",
+                        help="leave out the clock slot check, for a DEF before the clock tree")
     args = parser.parse_args()
 
     try:
         macros, _, _ = read_lefs(args.lef or default_lefs())
         design = read_def(args.def_file)
+        used = read_spare_use(args.spare_use)
     except (LayoutError, OSError) as error:
         print(f"check_spares: FAIL, {error}")
         return 1
@@ -138,6 +270,10 @@ def main():
     if unknown:
         print(f"check_spares: FAIL, no LEF for {', '.join(unknown)}")
         return 1
+    missing = sorted(name for name in used if name not in design.components)
+    if missing:
+        problems.append(f"{len(missing)} cells of {args.spare_use} not in the design, such as {missing[0]}")
+    in_use = {int(SPARE.match(name).group(1)) for name in used if name in design.components}
 
     if not clusters:
         problems.append("no spare clusters in the design")
@@ -152,11 +288,14 @@ def main():
     # Mix, ties and placement of each cluster
     centres = []
     largest_extent = 0.0
+    loose = []
     for index in sorted(clusters):
         members = clusters[index]
-        problems += cluster_problems(index, members, design, macros)
+        problems += cluster_problems(index, members, design, macros, used)
         boxes = []
         for component in members.values():
+            if component.status != "FIXED":
+                loose.append(f"{component.name} ({component.status})")
             if component.status == "UNPLACED":
                 problems.append(f"{component.name} is not placed")
             else:
@@ -171,18 +310,25 @@ def main():
             if extent > args.max_extent:
                 problems.append(f"spare_{index:03d} spreads over {x1 - x0:.1f} x {y1 - y0:.1f} um, "
                                 f"over {args.max_extent:g} um")
-            centres.append((index, (x0 + x1) / 2, (y0 + y1) / 2))
+            if index not in in_use:
+                centres.append((index, (x0 + x1) / 2, (y0 + y1) / 2))
+
+    # FIRM cells are written to the DEF as FIXED
+    spare_count = sum(len(m) for m in clusters.values())
+    if loose:
+        problems.append(f"{len(loose)} of {spare_count} spare cells not FIXED (FIRM), such as {loose[0]}")
 
     # Scan: a spare flop reaches no chain when its scan and clock pins sit on its own tie net
     flops = {index: members["flop"] for index, members in clusters.items() if "flop" in members}
-    chained = [flop.name for index, flop in sorted(flops.items())
-               if any(flop.pins.get(pin) != f"spare_{index:03d}_tie_lo" for pin in ("SCD", "SCE", "CLK"))
-               or "Q" in flop.pins]
+    idle_flops = [flop for index, flop in sorted(flops.items()) if flop.name not in used]
+    chained = [flop.name for index, flop in sorted(flops.items()) if flop.name not in used
+               and (any(flop.pins.get(pin) != f"spare_{index:03d}_tie_lo" for pin in ("SCD", "SCE", "CLK"))
+                    or "Q" in flop.pins)]
     if chained:
         problems.append(f"{len(chained)} spare flops with SCD, SCE or CLK off their tie net or Q connected, "
                         f"such as {chained[0]}")
 
-    # Standard cells and area
+    # Standard cells and area, spare area from the clusters not in use
     cells = []
     cell_area = 0.0
     spare_area = 0.0
@@ -195,7 +341,8 @@ def main():
             continue
         area = macro.width * macro.height
         cell_area += area
-        if SPARE.match(name):
+        found = SPARE.match(name)
+        if found and int(found.group(1)) not in in_use:
             spare_area += area
         x0, y0, x1, y1 = placed_box(component, macro)
         cells.append((name, (x0 + x1) / 2, (y0 + y1) / 2))
@@ -203,7 +350,7 @@ def main():
     if share > args.max_share:
         problems.append(f"spare cells take {share:.2f}% of the standard cell area, over {args.max_share:g}%")
 
-    # Reach
+    # Reach, to the clusters not in use
     worst = {}
     if cells and centres:
         points = numpy.array([(x, y) for _, x, y in cells])
@@ -221,24 +368,38 @@ def main():
                                     f"cluster centre: {examples}")
     elif not cells:
         problems.append("no placed standard cells")
+    elif not centres:
+        problems.append("no cluster left out of use to measure the reach to")
 
-    spare_count = sum(len(m) for m in clusters.values())
+    # Clock slots for the spare flops, on a DEF with the clock tree
+    slot_lines = []
+    if not args.no_clock_slots:
+        slot_lines, slot_problems = clock_slots(design, macros, idle_flops, args.clock, args.clock_fanout,
+                                                args.clock_slot_radius, args.list_slots)
+        problems += slot_problems
+
     print(f"check_spares: {args.def_file}")
     if clusters:
         print(f"  clusters {len(clusters)} (spare_{min(clusters):03d} to spare_{max(clusters):03d}), "
-              f"{spare_count} cells, largest cluster {largest_extent:.1f} um across")
+              f"{spare_count} cells, {spare_count - len(loose)} FIXED (FIRM), largest cluster {largest_extent:.1f} um across")
     else:
         print("  clusters 0")
+    print(f"  cells in use {len(used)} in {len(in_use)} clusters ({args.spare_use}); area and reach count "
+          f"only the {len(clusters) - len(in_use)} clusters without a cell in use")
     print(f"  spare area {spare_area:.1f} um2 of {cell_area:.1f} um2 standard cell area, {share:.2f}% "
           f"(bar {args.max_share:g}%)")
-    print(f"  spare flops {len(flops)}, {len(flops) - len(chained)} with SCD, SCE and CLK on their own tie net "
-          f"and Q open")
+    print(f"  spare flops {len(flops)}, {len(idle_flops)} not in use, {len(idle_flops) - len(chained)} of those "
+          f"with SCD, SCE and CLK on their own tie net and Q open")
     print(f"  standard cells {len(cells)} (placed, without fill, decap and macros)")
     for metric in ("euclidean", "manhattan"):
         if metric in worst:
             distance, cell, cluster = worst[metric]
             bar = f", radius {args.radius:g} um" if metric == "euclidean" else ", for information"
             print(f"  largest {metric} distance {distance:.1f} um, {cell} to spare_{cluster:03d}{bar}")
+    if args.no_clock_slots:
+        print(f"  note: clock slots for the spare flops not checked (--no-clock-slots); they need the clock tree")
+    for line in slot_lines:
+        print(line)
     for problem in problems[:40]:
         print(f"  error: {problem}")
     if len(problems) > 40:

@@ -175,6 +175,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--reference-lef", help="the reference's view LEF, when the reference is a DEF")
     parser.add_argument("--lef", help="the view LEF of the layout under test")
+    parser.add_argument("--no-lef", action="store_true", help="leave the LEF out (it is then named as not compared)")
     parser.add_argument("--edge-cut", type=float, default=0.0,
                         help="um by which rails at the west and east die edges may be shorter")
     parser.add_argument("--write-frame", metavar="FILE", help="write the reference's frame to FILE and stop")
@@ -201,6 +202,9 @@ def main():
         new = read_frame(args.def_file, args.macro_prefix)
         if args.lef:
             new["lef"] = read_lef(args.lef)
+        if args.no_lef and "lef" in old:
+            del old["lef"]
+            print("  lef     not compared (--no-lef)")
         if ("lef" in old) != ("lef" in new):
             raise CompareError("give a LEF for both the reference and the layout, or for neither")
         die_numbers = [int(value) for value in re.findall(r"-?\d+", next(iter(new["die"])))]
