@@ -1,10 +1,9 @@
 # IDCODE tie cell pairs, side by side near the TAP
 #
-# The 31 pairs stand together in a small bank, FIRM, centred where global
-# placement put the connected cells, which is next to the TAP's capture
-# logic. In each pair the high cell stands left of the low cell, two sites
-# apart, so that a metal-only change can move a bit's wire from one cell of
-# the pair to the other.
+# The 31 pairs stand together in a small bank, FIRM, centred on the TAP's
+# capture gates that they feed. In each pair the high cell stands left of the
+# low cell, two sites apart, so that a metal-only change can move a bit's wire
+# from one cell of the pair to the other.
 source [file join [file dirname [info script]] floorplan_plan.tcl]
 
 set tie_block [ord::get_db_block]
@@ -13,7 +12,7 @@ set tie_dbu [$tie_block getDbUnitsPerMicron]
 set tie_pairs_per_row 4
 set tie_gap [expr {int(round(0.96 * $tie_dbu))}]
 
-# Pairs and the place of their connected cells
+# Pairs and the places of the gates that they feed
 set tie_pairs {}
 set sum_x 0.0
 set sum_y 0.0
@@ -35,9 +34,19 @@ for {set bit 1} {$bit < 32} {incr bit} {
   if {[llength $connected] != 1} {
     utl::error FLW 76 "IDCODE bit $bit: [llength $connected] tie cells connected, expected one."
   }
-  lassign [[lindex $connected 0] getLocation] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
+  foreach tie_iterm [[lindex $connected 0] getITerms] {
+    set net [$tie_iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne [lindex $connected 0]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+  }
   lappend tie_pairs [list $bit $high $low]
 }
 set centre_x [expr {$sum_x / 31}]
@@ -134,4 +143,4 @@ foreach pair $tie_pairs {
   incr index
 }
 lassign [lindex $place 0] bank_x bank_y
-utl::info FLW 77 "31 IDCODE tie pairs in a bank at ([format %.2f [expr {double($bank_x) / $tie_dbu}]], [format %.2f [expr {double($bank_y) / $tie_dbu}]]) um, [format %.1f [expr {hypot($bank_x - $centre_x, $bank_y - $centre_y) / $tie_dbu}]] um from the connected cells' centre."
+utl::info FLW 77 "31 IDCODE tie pairs in a bank at ([format %.2f [expr {double($bank_x) / $tie_dbu}]], [format %.2f [expr {double($bank_y) / $tie_dbu}]]) um, [format %.1f [expr {hypot($bank_x - $centre_x, $bank_y - $centre_y) / $tie_dbu}]] um from the capture gates' centre."
