@@ -28,7 +28,7 @@ include tools/equivalence.mk
 .PHONY: all cases cases-check model-test bench bench-long signoff-early place-checks place-checks-negative equivalence-negative \
   layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift scan-capture \
   scan-capture-negative input-faults ir-bist views-check views-check-negative integration-tables negative-checks \
-  gds-inside gds-inside-negative spare-checks spare-checks-negative spare-use-negative idcode-ties-negative \
+  gds-inside gds-inside-negative spare-checks spare-checks-negative spare-use-negative idcode-ties-negative decap-capacitance \
   base-compare base-compare-negative ci checks signoff
 
 all: gds eco views pictures
@@ -269,6 +269,11 @@ base-compare-negative: $(FINAL)/6_final.def $(VIEWS_DIR)/$(DESIGN).lef
 	grep -q "pins    525 items in the reference, 525 here, DIFFERENT" $(NEGATIVE_BASE)/check.log
 	grep -q "rail expected but missing" $(NEGATIVE_BASE)/check.log
 
+# Capacitance of the decap cells (typical corner), per cell and on the final layout
+decap-capacitance: $(FINAL)/6_final.def
+	mkdir -p $(BUILD)
+	scripts/decap_capacitance.sh $(FINAL)/6_final.def | tee $(BUILD)/decap_capacitance.txt
+
 # Placed instances by class and cell area, beside the synthesized netlist's counts
 .PHONY: census
 census: $(FINAL)/6_final.def $(BLOCK_NETLIST)
@@ -340,7 +345,7 @@ ci:
 checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift \
   scan-capture scan-capture-negative input-faults ir-bist views-check views-check-negative text-views-check \
   gds-inside gds-inside-negative spare-checks spare-checks-negative spare-use-negative idcode-ties-negative \
-  base-compare base-compare-negative
+  base-compare base-compare-negative decap-capacitance
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=

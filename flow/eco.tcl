@@ -182,10 +182,10 @@ global_route -end_incremental
 repair_antennas -ratio_margin 20
 check_placement -verbose
 
-# Routing, antennas and fill
+# Routing, antennas, decap and fill
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
+source [file join [file dirname [info script]] decap.tcl]
 global_connect
 check_placement
 
