@@ -1,7 +1,8 @@
 include = "signoff/motion_estimator.limits.toml"
 design = "design.json"
-# A flat block of 45,000 cells and 15 SRAMs: every tool gets three times its time.
-patience = 3
+# A flat block of 50,000 cells and 15 SRAMs, with about 158,000 decap cells
+# in the fill from release 1.1: every tool gets five times its time.
+patience = 5
 
 # The ECO stage on the routed database gives the final layout; -D stage=base
 # reads the routed layout before it, whose parasitics the ECO times on.

@@ -3,7 +3,10 @@
 # they take over an hour on this die, which the release run leaves out.
 include = "signoff/motion_estimator.limits.toml"
 design = "design.json"
-patience = 3
+# From release 1.1 the fill holds about 158,000 decap cells, whose Metal1
+# more than doubled the Metal1 rules' run time, so every tool gets five times
+# its time.
+patience = 5
 
 [vars]
 stage = "eco"
