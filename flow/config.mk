@@ -107,5 +107,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Decap cells in the fill break rule M1.b.
+# Fill of the routed base layout. The ECO stage, which gives the final
+# layout, puts decap cells in first where no routed Metal1 comes near
+# (flow/decap.tcl), and these in what is left.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
