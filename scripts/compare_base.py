@@ -89,7 +89,10 @@ def read_lef(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         raise CompareError(f"cannot read {path}: {error}")
-    body = [" ".join(line.split()) for line in lines if line.strip() and not line.lstrip().startswith("#")]
+    # The antenna figures of the pins follow the wiring inside the block, which
+    # any new layout changes, so they are no part of the frame.
+    body = [" ".join(line.split()) for line in lines
+            if line.strip() and not line.lstrip().startswith("#") and not line.lstrip().startswith("ANTENNA")]
     if not any(line.startswith("MACRO ") for line in body):
         raise CompareError(f"{path}: no MACRO")
     return Counter(body)
