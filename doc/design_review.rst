@@ -7,9 +7,13 @@ with its failing case. A second reading of the plan added the cases S1 to S5.
 The scan isolation of the stream inputs, added at RTL freeze, had the same
 review and gave T1 to T4. The observe registers that T1 asked for were
 reviewed by a reviewer who had no part in them, from the requirements, the
-specification and the change alone, and gave U1 to U13. Each row names the
-test or run that covers it, and every one of them has run on the present
-design.
+specification and the change alone, and gave U1 to U13. The plan of
+revision 1.1 (edge rows, spare cells, IDCODE tie pairs) was reviewed before
+the change and gave V1 to V5, and the change itself was reviewed by a
+reviewer who had no part in it, from the requirements, the specification and
+the change, and gave W1 to W9. Each row names the test or run that covers it,
+and every one of them has run on the present design, except where the row
+says that the metal-only revision that follows must cover it.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +274,114 @@ design.
      - low
      - Committed with the change.
      - The CI run from a fresh clone.
+   * - V1
+     - Insetting the core by one site leaves four macros at x = 0 and four
+       ending at the east edge outside the core, and moving them with the
+       core is build o5's 0.48 um shift (a short on Metal5 at the
+       pass-through pins). The grid counts its strap offsets from the core,
+       so every TopMetal1 strap and the ten supply pins would move too.
+     - high
+     - The core keeps the die's width, and every row that reaches the west
+       or east edge is cut back by one site at that end.
+     - ``make gds-inside`` (every layer of the final GDS inside the die) and
+       its negative copy; ``make base-compare`` against the frame of release
+       1.0 and its negative. Both pass on build q4 (runs/q1).
+   * - V2
+     - Only the version bits were planned as tie pairs. Synthesis folds the
+       manufacturer field ``[11:1]`` into the capture logic, so setting the
+       chip's code would need new gates, in a TAP that partly lies outside
+       the spare grid.
+     - medium
+     - Every IDCODE bit from 31 down to 1 comes from its own kept tie pair
+       in ``me_idcode``.
+     - ``make spare-checks`` (``check_idcode_ties``: 31 pairs, the value
+       rebuilt from the layout is 0x24D45001) and its negative; gatesim in
+       sign-off reads the IDCODE through the TAP on the final netlist. The
+       metal-only revision that follows must change a field by metal alone.
+   * - V3
+     - A regular grid over the bands and channels leaves the gaps between the
+       row 1 macros and the row 4 opening up to about 240 um from a cluster,
+       and lands clusters inside placement regions.
+     - medium
+     - The grid also covers every gap between the macros of a row, and a
+       point that falls in a region moves out of it.
+     - ``make spare-checks``: every standard cell within 150 um of a cluster
+       centre (largest 144.0 um on build q3), and its negative.
+   * - V4
+     - A metal-only change had no delay cell to mend a hold miss.
+     - medium
+     - Each cluster holds one hold delay cell (``sg13g2_dlygate4sd3_1``).
+     - ``make census``, spare class with the mix by cell.
+   * - V5
+     - A tie pair with Via1 drawn only on the connected cell's pin needs a
+       via change to flip a bit.
+     - low
+     - None; a metal-only change may change vias.
+     - The metal-only revision that follows (not yet run).
+   * - W1
+     - The pin placer placed 175 of the 523 signal pins elsewhere than in
+       release 1.0 (build q1), since the spare clusters change the
+       placement, so the chip could not take 1.1 in place of 1.0.
+     - high
+     - Every signal pin is placed from a table written from the 1.0 final
+       DEF (``flow/pin_frame.tcl``).
+     - ``make base-compare`` in ``make checks``: pins, die, tracks, macros,
+       supply wiring and view LEF as in 1.0 (build q4).
+   * - W2
+     - Nothing checked the tie pairs after placement: in the first placement
+       of build q1 the detailed placer had moved 28 of the 31 open cells up
+       to 20.6 um from their partners, and the tie nets were not kept.
+     - medium
+     - The pairs are FIRM, each beside the gate that it feeds; the tie nets
+       are dont_touch from the floorplan on; an own check of the pairs.
+     - ``check_idcode_ties`` in ``make place-checks`` and ``make
+       spare-checks``, and ``make idcode-ties-negative``.
+   * - W3
+     - 785 of the 885 clock leaves of build q1 drove eight sinks, the fanout
+       limit, so most spare flops had no leaf to join within 150 um.
+     - medium
+     - Leaves take at most seven sinks.
+     - ``make spare-checks``: a leaf of ``clk`` with room within 150 um of
+       every spare flop (largest 77.6 um on build q3; q1 failed it for 89 of
+       122).
+   * - W4
+     - The own checks failed any use of a spare, so the first metal-only
+       revision could not pass them unedited.
+     - medium
+     - A committed list of spares in use (``flow/spare_use.txt``), which
+       both checks read.
+     - ``make spare-use-negative``: a copy with a spare flop on a chain
+       passes the scan check with the list and fails without it.
+   * - W5
+     - The interface text named only the other stream's ``ready`` as a loop
+       hazard, though each ``ready`` also depends on its own ``first``, and
+       promised a registered decode that would drop word 0.
+     - medium
+     - The rule names all four inputs and both outputs; the promise is
+       replaced by the open plan and its hazard.
+     - The interface document, section Luma input streams.
+   * - W6
+     - The committed BIST view still gave IDCODE 0x14D45001, and its rule
+       did not depend on ``me_idcode.sv``.
+     - low
+     - The views are written again and the rule names the file.
+     - ``make text-views-check``.
+   * - W7
+     - The floorplan document held figures still to come and named a build
+       p1, a name an earlier record uses.
+     - low
+     - The 1.1 builds are q1 to q4, recorded in runs/q1, and the figures
+       come from them.
+     - runs/q1.
+   * - W8
+     - The frame comparison took every rail difference as information.
+     - low
+     - Rails may differ only by one site at the west and east die edges.
+     - ``make base-compare-negative`` removes a rail in mid-core.
+   * - W9
+     - The metal-only procedure did not say how antennas are mended, and a
+       diode is a cell.
+     - low
+     - A metal-only change mends antennas by a jump to a higher layer.
+     - The floorplan document, section Metal-only changes; the antenna check
+       of the metal-only revision that follows.

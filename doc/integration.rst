@@ -28,6 +28,11 @@ The pass-through pins sit at the height of the two middle SRAM rows, with
 bus can run straight through. Signals use Metal1 to Metal5 only. TopMetal2 is
 left free over the whole block for the chip's own wiring.
 
+From release 1.1 the die, every pin, the supply pins and straps, the tracks
+and the view LEF (less the pins' antenna figures) are those of release 1.0,
+so a chip laid out around 1.0 takes 1.1 in its place. Every shape of the
+block's GDS lies inside the die, the wells of the row-end cells included.
+
 Supply
 ------
 
@@ -36,7 +41,9 @@ north and south edges, alternating between the edges. The chip's TopMetal2
 taps must land on all ten; their positions and the current of each are in
 the tables at the end. The currents are taken at 1.25 times the greater of
 the functional estimate and the power with every SRAM in BIST, which is the
-larger. ``VDDARRAY!`` of every SRAM is tied to ``VDD``.
+larger. ``VDDARRAY!`` of every SRAM is tied to ``VDD``. The fill holds
+[[DECAP]] of decap cells between the rails at the typical corner
+(``make decap-capacitance``).
 
 The static drop of the block's own grid from these pins to its cells, at that
 power, is given at the end too. The chip grid's drop down to the pins adds to
@@ -198,11 +205,6 @@ Known limits
 
    * - Limit
      - Reason
-   * - The wells of the cells at the row ends reach 0.24 um past the west
-       and east edges (NWell; pSD 0.07 um).
-     - The core keeps the die's width; a site left free at those edges moved
-       the west SRAMs off the pass-through tracks (build o5, a short on
-       Metal5). The chip keeps its own well spacing to the block's edges.
    * - The faults in the table above stay undetectable.
      - They sit on the gates that keep the tester's pin timing away from
        the function.
