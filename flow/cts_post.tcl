@@ -104,8 +104,11 @@ dict for {name pins} $by_gate {
 }
 utl::info FLW 41 "$rehung of [llength $chain_ends] scan chain ends moved behind [dict size $by_gate] buffers on their clock gates."
 
+source [file join [file dirname [info script]] scan_places.tcl]
 estimate_parasitics -placement
+scan_flops_hold
 repair_timing_helper
+scan_flops_release
 detailed_placement
 check_placement -verbose
 

@@ -77,8 +77,9 @@ synth: $(R)/1_synth.odb
 STAMP_INPUTS_synth = design.json $(RTL_FILES) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk
 STAMP_INPUTS_floorplan = flow/config.mk $(FLOORPLAN_SCRIPTS)
 STAMP_INPUTS_place = $(PLACE_SCRIPTS)
-STAMP_INPUTS_cts = flow/cts_post.tcl flow/clock_gates.tcl flow/test_modes.tcl
-STAMP_INPUTS_grt = flow/fastroute.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/test_modes.tcl
+STAMP_INPUTS_cts = flow/cts_post.tcl flow/clock_gates.tcl flow/test_modes.tcl flow/scan_places.tcl
+STAMP_INPUTS_grt = flow/fastroute.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/test_modes.tcl \
+  flow/scan_places.tcl
 STAMP_INPUTS_eco = flow/eco.tcl flow/decap.tcl flow/test_modes.tcl
 
 $(BLOCK_NETLIST): $(RTL_LIST) $(STAMPS)/synth.sha256

@@ -2,6 +2,8 @@
 # Setup repair takes a port buffer out where that gains time, which left
 # ring_rst_n on its synchronizer alone. Sign-off wants a buffer between every
 # switching input and its logic, so one goes back in after the repairs.
+scan_flops_release
+
 set block [ord::get_db_block]
 set port_buffers 0
 global_route -start_incremental

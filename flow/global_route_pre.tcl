@@ -7,3 +7,7 @@ source [file join [file dirname [info script]] fastroute.tcl]
 read_sdc -mode func $::env(RESULTS_DIR)/4_cts.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] test_modes.tcl]
+
+# Scan flops stay where the stitch put them through this stage's repairs.
+source [file join [file dirname [info script]] scan_places.tcl]
+scan_flops_hold
