@@ -250,6 +250,12 @@ with two sites of padding on each side of every cell in global placement
 and one in detailed placement, and global routing then ends without
 overflow.
 
+The scan chains are stitched by location after the final global placement.
+The timing repairs at the clock tree and at global routing may move cells
+along late paths, and in build q4 one moved a flop 165 um from its chain
+neighbours (a hop of 210.5 um, over the 200 um limit). The scan flops are
+therefore locked while those repairs run.
+
 Clock tree
 ----------
 
@@ -544,7 +550,7 @@ connected cell's pin, so a bit is flipped by moving the end of its wire and
 its Via1 to the other cell, 2.88 um away, which changes Via1 and the wiring
 above it only. When the pairs were left to the detailed placer beside their
 connected cells, it moved all but 3 of the 31 open cells away from their
-partners (first placement of build p1). A later revision can change the
+partners (first placement of build q1). A later revision can change the
 version ``[31:28]`` or the manufacturer code ``[11:1]`` this way, on the metal
 and via layers alone.
 
