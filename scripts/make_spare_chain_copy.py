@@ -60,6 +60,10 @@ def main():
                 continue
             if netlist.clock(before) != netlist.clock(after) or netlist.clock(before) is None:
                 continue
+            # The spare flop joins the neighbour's scan enable and clock nets,
+            # which must have room under the fanout limit of 8.
+            if any(len(netlist.loads.get(netlist.net(before, pin), [])) >= 8 for pin in ("SCE", "CLK")):
+                continue
             length = manhattan(netlist.centre(before), here) + manhattan(here, netlist.centre(after))
             if best is None or length < best[0]:
                 best = (length, net, before, after)

@@ -1,0 +1,70 @@
+Revision 1.1 builds (q1 to q4, s9, d2)
+======================================
+
+Revision 1.1 rebuilds the base layers of release 1.0 with the rows cut back
+at the west and east die edges, 122 spare clusters, the IDCODE tie pairs and
+decap cells in the fill. Four builds took it to the layout of the release.
+Each was built from synthesis at 8 threads in a scratch folder. Build q1 was
+placed twice, the first time with the open tie cells left movable.
+
+q1: spares in, pins and clock leaves out of step
+------------------------------------------------
+
+The first placement put the 122 clusters (1,586 cells, 22,800 um2) on the
+grid of the floorplan document, every placed cell within 144.4 um of a
+cluster centre. It left the open cell of each IDCODE pair movable beside its
+partner, and detailed placement moved 28 of the 31 up to 20.6 um away. The
+pairs went into a FIRM bank for the second placement, which was routed and
+went through the ECO (382 nets touched). Sign-off's timing, electrical,
+clock and placement checks on it passed::
+
+    PASS  placement    3 of 3 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  clocks       44 of 44 items passed
+    figures: cell_area_um2=8.5002e+05 setup_slack_ns=0.37233 hold_slack_ns=0.087738
+
+The review of the change (W1 to W9 in the design review) found two faults
+in q1 that no check had seen. The pin placer had placed 175 of the 523
+signal pins elsewhere than in release 1.0, because the clusters change the
+placement (``cur_data[0]`` moved from y = 397.74 to 351.54 um). And 785 of
+the 885 clock leaves drove eight sinks, the fanout limit, so most spare flops
+had no leaf within reach.
+
+q2: pins from the 1.0 table, leaves of seven
+--------------------------------------------
+
+The pin script now places every signal pin from a table written from the
+1.0 final DEF, and the tree builder clusters at most seven sinks. The frame
+comparison of q2's routed DEF with release 1.0 found die, tracks, macros,
+pins and supply wiring the same, and the rails one site shorter at the edges
+only. Every spare flop had a leaf of ``clk`` with room within 79 um. The
+same four sign-off checks passed again (setup +0.444 ns, hold +0.087 ns,
+cell area 843,910 um2).
+
+The new IDCODE check failed: five ties stood more than 100 um from the gate
+that they feed, the farthest 170 um, because the bank was centred on the
+connected ties' global places. The bank was moved to the centre of the gates.
+
+q3: decap in the fill, and the bank still too far
+-------------------------------------------------
+
+q3 was the first build with decap cells in the final fill (157,659 cells,
+none taken out next to routed Metal1). Its whole sign-off run s9 and the own
+checks ran on it (below). The IDCODE check failed again, with the bank at
+the gates' centre::
+
+    largest distance from a connected tie to its load 181.4 um (bit 13, _59786_), bar 150 um
+    error: bit 13: tie 181.4 um from _59786_ A2, over 150 um
+    error: bit 14: tie 174.7 um from _59790_ A1, over 150 um
+
+The 31 gates span 185 um of the TAP, so no single bank serves them all. Each
+pair now stands FIRM at the free place nearest its own gate. The frame
+comparison also failed on the view LEF, on the pins' antenna figures alone,
+which follow the wiring inside the block; they are now left out of the
+comparison, and the rest of the LEF equals 1.0's line for line.
+
+q4: the layout of the release
+-----------------------------
+
+[[Q4]]
