@@ -144,8 +144,9 @@ cell or filler stands within the overhang. Only those rows change. The core,
 the macros, the straps and supply pins, the pass-through pins and the Metal5
 tracks keep the coordinates of release 1.0. The GDS check (``make
 gds-inside``) finds every shape of every layer of the merged GDS inside the
-die: [[FIGURE: make gds-inside result on the first 1.1 build, with the run
-that recorded it]].
+die. On build q5, the layout of release 1.1, it found 37 layers and
+143,788,338 shapes inside the die (runs/q1); on the GDS of release 1.0 it
+fails, with NWell 0.24 um and pSD 0.07 um past the west and east edges.
 
 On the first outline (6,562 sites by 417 rows, 4,964,910 um2) the first full
 pass routed 842,061 um2 of cells, or 55.2%. The scan isolation of the stream
@@ -324,8 +325,21 @@ routing keeps 35% of the Metal2 tracks, half of Metal3 and 85% of Metal4
 and Metal5 (adjustments of 0.65, 0.5 and 0.15), which leaves the detailed
 router room for pin access. Antennas are repaired with diodes on the global
 routes with a 20% margin, and the detailed router mends the rest with
-jumpers. The fill uses filler cells only, since the kit's decap cells break
-rule M1.b. [[FIGURE: decap outcome]]
+jumpers.
+
+The final fill puts decap cells in first (``flow/decap.tcl``, in the ECO
+stage). The kit's decap cells draw Metal1 up to 0.13 um from their sides,
+and a Via1 landing that the router drew beside a pin, while the gap next to
+it was still empty, can then stand closer than the 0.18 um of rule M1.b. The
+stock flow's small example design on this kit shows one such marker, at
+0.165 um. The router here draws no Metal1 wires, only Via1 landings, and
+none of them came within 0.22 um (the wide-metal spacing of rule M1.e) of a
+decap cell's Metal1 on release 1.0's layout. Each decap cell that would is
+taken out again all the same, and plain fill cells close what is left. On
+build q5 that placed 158,136 decap cells and took none out, 5.38 nF between
+the rails at the typical corner (17.92 fF a ``sg13g2_decap_4`` and
+35.47 fF a ``sg13g2_decap_8``, from an ngspice run on the kit's cell
+netlists, ``make decap-capacitance``), for about 0.1 mA of leakage.
 
 ECO
 ---
@@ -409,15 +423,14 @@ A point that falls in a placement region moves just out of it, to the side
 of the gap that it was planned for. Only one does. The east gap of row 2 is
 421.40 um wide, so its points are planned at x = 2,087.91 and 2,298.61 um
 (y = 898.92 um). The second lies in the strip ``pass_stage2_q`` (2,285.16 to
-2,345.16 um), so it moves east of the strip to 2,362.04 um, into the 59 um
+2,345.16 um), so it moves east of the strip to 2,363.00 um, into the 59 um
 pocket beside ``u_ref_bank5``. The ring region and the capture strips hold no
 point, and clusters stand only on rows, so never in a macro halo. On the rows
 of build o6, every site lies within 146 um of a grid point in a straight line
 (199 um Manhattan), the farthest in the east gap of row 2, west of the strip.
 The spare check (``scripts/check_spares.py``) measures the distance from every
 standard cell to the nearest cluster centre on the final layout:
-[[FIGURE: largest distance from a standard cell to the nearest cluster
-centre, check_spares on the first routed 1.1 build, with its run]].
+144.3 um on build q5 (runs/q1).
 
 Clusters. A cluster stands on two rows around its point, with two sites
 between cells, the padding that detailed placement keeps on each side of a

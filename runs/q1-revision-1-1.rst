@@ -1,9 +1,9 @@
-Revision 1.1 builds (q1 to q4, s9, d2)
-======================================
+Revision 1.1 builds (q1 to q5, s9, f5, s10, d2)
+===============================================
 
 Revision 1.1 rebuilds the base layers of release 1.0 with the rows cut back
 at the west and east die edges, 122 spare clusters, the IDCODE tie pairs and
-decap cells in the fill. Four builds took it to the layout of the release.
+decap cells in the fill. Five builds took it to the layout of the release.
 Each was built from synthesis at 8 threads in a scratch folder. Build q1 was
 placed twice, the first time with the open tie cells left movable.
 
@@ -50,9 +50,12 @@ q3: decap in the fill, and the bank still too far
 -------------------------------------------------
 
 q3 was the first build with decap cells in the final fill (157,659 cells,
-none taken out next to routed Metal1). Its whole sign-off run s9 and the own
-checks ran on it (below). The IDCODE check failed again, with the bank at
-the gates' centre::
+none taken out next to routed Metal1). Its whole sign-off run s9 passed every
+check that ended, 27 in all (the routing check was stopped after about 55
+minutes, once q4 had replaced q3, and the run wrote no report). LVS took 2,151 s
+and the main DRC rules 2,397 s with the decap cells, against 2,731 s and
+2,664 s in run s8 of release 1.0. The own checks ran on it too. The IDCODE
+check failed again, with the bank at the gates' centre::
 
     largest distance from a connected tie to its load 181.4 um (bit 13, _59786_), bar 150 um
     error: bit 13: tie 181.4 um from _59786_ A2, over 150 um
@@ -64,7 +67,27 @@ comparison also failed on the view LEF, on the pins' antenna figures alone,
 which follow the wiring inside the block; they are now left out of the
 comparison, and the rest of the LEF equals 1.0's line for line.
 
-q4: the layout of the release
+q4: a chain hop over the limit
+------------------------------
+
+With each tie pair beside its gate (11.9 um at most), every own check of q4
+passed but two. The frame comparison against 1.0 passed in full, the view
+LEF included. The scan check failed::
+
+    longest hop 210.5 um, scan_en widest fanout 8, SCE pins reached 6684
+    error: chain 14: hop of 210 um from u_fit.u_solve.cofactor[31]$_DFFE_PP_ to u_fit.u_solve.product[33]$_DFF_P_
+
+At the stitch after global placement the longest hop of chain 14 had been
+85.4 um. The flop ``u_fit.u_solve.product[33]`` stood at x = 2,771.9 um
+after global placement, 2,754.2 um after detailed placement, and 2,589.6 um
+after the clock tree stage, whose timing repair moves cells along late
+paths. The scan flops are now locked while the repairs of the tree and of
+global routing run. The negative case for used spares also failed, because
+its copy put a spare flop on a ``scan_en`` net that already drove eight
+pins; the copy now picks a neighbour whose scan enable and clock nets have
+room.
+
+q5: the layout of the release
 -----------------------------
 
-[[Q4]]
+[[Q5]]
