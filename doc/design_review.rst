@@ -285,7 +285,7 @@ says that the metal-only revision that follows must cover it.
        or east edge is cut back by one site at that end.
      - ``make gds-inside`` (every layer of the final GDS inside the die) and
        its negative copy; ``make base-compare`` against the frame of release
-       1.0 and its negative. Both pass on build q4 (runs/q1).
+       1.0 and its negative. Both pass on the release build f5 (runs/q1).
    * - V2
      - Only the version bits were planned as tie pairs. Synthesis folds the
        manufacturer field ``[11:1]`` into the capture logic, so setting the
@@ -306,7 +306,7 @@ says that the metal-only revision that follows must cover it.
      - The grid also covers every gap between the macros of a row, and a
        point that falls in a region moves out of it.
      - ``make spare-checks``: every standard cell within 150 um of a cluster
-       centre (largest 144.0 um on build q3), and its negative.
+       centre (largest 144.3 um on the release build f5), and its negative.
    * - V4
      - A metal-only change had no delay cell to mend a hold miss.
      - medium
@@ -326,7 +326,7 @@ says that the metal-only revision that follows must cover it.
      - Every signal pin is placed from a table written from the 1.0 final
        DEF (``flow/pin_frame.tcl``).
      - ``make base-compare`` in ``make checks``: pins, die, tracks, macros,
-       supply wiring and view LEF as in 1.0 (build q4).
+       supply wiring and view LEF as in 1.0 (release build f5).
    * - W2
      - Nothing checked the tie pairs after placement: in the first placement
        of build q1 the detailed placer had moved 28 of the 31 open cells up
@@ -342,8 +342,8 @@ says that the metal-only revision that follows must cover it.
      - medium
      - Leaves take at most seven sinks.
      - ``make spare-checks``: a leaf of ``clk`` with room within 150 um of
-       every spare flop (largest 77.6 um on build q3; q1 failed it for 89 of
-       122).
+       every spare flop (largest 85.7 um on the release build f5; q1 failed
+       it for 89 of 122).
    * - W4
      - The own checks failed any use of a spare, so the first metal-only
        revision could not pass them unedited.
@@ -370,8 +370,8 @@ says that the metal-only revision that follows must cover it.
      - The floorplan document held figures still to come and named a build
        p1, a name an earlier record uses.
      - low
-     - The 1.1 builds are q1 to q4, recorded in runs/q1, and the figures
-       come from them.
+     - The 1.1 builds are q1 to q5 and f5, recorded in runs/q1, and the
+       figures come from them.
      - runs/q1.
    * - W8
      - The frame comparison took every rail difference as information.

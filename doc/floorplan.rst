@@ -111,8 +111,8 @@ RTL freeze from the routed area of the first full pass.
    * - The same with the observe registers, on the core of 422 rows (run s7)
      - 825,666
    * - The same with the spare clusters and the IDCODE tie pairs (release
-       1.1)
-     - [[FIGURE: cell area of the first routed 1.1 build, and its run]]
+       1.1, run s10)
+     - 847,617
 
 The height is fixed by the rows: four SRAM heights, the 3.78 um between rows
 2 and 3, and two bands of equal height. The width then follows from the 2:1

@@ -42,8 +42,8 @@ taps must land on all ten; their positions and the current of each are in
 the tables at the end. The currents are taken at 1.25 times the greater of
 the functional estimate and the power with every SRAM in BIST, which is the
 larger. ``VDDARRAY!`` of every SRAM is tied to ``VDD``. The fill holds
-[[DECAP]] of decap cells between the rails at the typical corner
-(``make decap-capacitance``).
+5.38 nF of decap cells (158,136 cells in release 1.1) between the rails at
+the typical corner (``make decap-capacitance``).
 
 The static drop of the block's own grid from these pins to its cells, at that
 power, is given at the end too. The chip grid's drop down to the pins adds to
@@ -161,16 +161,20 @@ sensitized path leads to a register's data input. The cones are trees.
 
    * - Pins
      - Before the observe registers (build f3)
-     - With them (build o6)
+     - With them (build o6, release 1.0)
+     - Release 1.1 (build f5)
    * - 264 data pins, pin faults
      - 2,427 of 2,692
      - 804 of 4,996
+     - 875 of 5,064
    * - 264 data pins, equivalent faults merged
      - 528
      - 528
+     - 529 of 2,345
    * - 6 handshake pins
      - 12
      - 12
+     - 12 of 268
 
 What remains is the blocking gate of each data pin (its data input stuck at
 either value, and its output stuck at its own constant) and the function leg

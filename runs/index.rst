@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run of the block that we kept a figure from is in the table below,
-all of them from 2026-12-20. Each run was built in a scratch folder from the
+all of them from 2026-12-20 and 2026-12-21. Each run was built in a scratch folder from the
 scripts as they stood at the time, so a run id names a state of the flow, not
 a commit.
 
@@ -669,6 +669,90 @@ kept.
      - 825,666
      - 53.3%
 
+   * - q1
+     - 2026-12-20
+     - Revision 1.1: rows cut at the west and east edges, 122 spare clusters, IDCODE tie bank; pins from the pin placer
+     - sign-off's slack, electrical, clocks and placement, PASS
+     - +0.372
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 850,020
+     - \-
+
+   * - q2
+     - 2026-12-20
+     - Signal pins from the 1.0 table, clock leaves of seven sinks, tie nets kept
+     - sign-off's slack, electrical, clocks and placement, PASS
+     - +0.444
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 843,910
+     - \-
+
+   * - q3, s9
+     - 2026-12-20
+     - Decap in the final fill, tie bank at the gates' centre
+     - sign-off s9 stopped in routing; 27 checks passed; IDCODE tie check FAIL
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - \-
+
+   * - q4
+     - 2026-12-20
+     - Each IDCODE tie pair beside its gate
+     - own checks; scan hop 210.5 um FAIL
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 850,602
+     - \-
+
+   * - q5
+     - 2026-12-20
+     - Scan flops locked through the repairs of the tree and global route
+     - own checks, PASS
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 847,617
+     - \-
+
+   * - f5, s10
+     - 2026-12-21
+     - Clean build of commit f2831e0, make signoff with --record; the layout of q5
+     - sign-off, PASS
+     - +0.437
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 847,617
+     - 53.7%
+
+   * - d2
+     - 2026-12-21
+     - The kit's extra DRC rules on the final layout of q5 (862 rules), decks group alone
+     - DRC and LVS, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 847,617
+     - 53.7%
+
 Records
 -------
 
@@ -698,3 +782,4 @@ Records
 - `Cell census of the release layout (n1) <n1-census.rst>`__
 - `Release build and sign-off (f4, s8) <f4-release.rst>`__
 - `The kit's extra DRC rules (d1) <d1-extra-drc.rst>`__
+- `Revision 1.1 builds (q1 to q5, s9, f5, s10, d2) <q1-revision-1-1.rst>`__

@@ -90,4 +90,114 @@ room.
 q5: the layout of the release
 -----------------------------
 
-[[Q5]]
+With the scan flops locked through the repairs, the longest hop of q5 is
+121.3 um. Every own check of ``make checks`` passed on q5 but the text view
+check, whose committed scan chain view was still q4's; the views were then
+written again from q5. The figures of the new checks on q5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - q5
+   * - ``gds-inside``
+     - 37 layers, 143,788,338 shapes inside the die
+   * - ``base-compare``
+     - die, tracks, 15 macros, 525 pins, 78,782 supply wires and vias, view
+       LEF (4,258 lines without the antenna figures) as in 1.0; 592 rails,
+       198 of them one site shorter at the west or east edge
+   * - ``spare-checks``
+     - 122 clusters, 1,586 cells, 22,800 um2 (2.69% of the cells); every
+       standard cell within 144.3 um of a cluster centre (188.5 um
+       Manhattan); every spare flop within 85.7 um of a ``clk`` leaf with
+       room
+   * - ``check_idcode_ties``
+     - 31 pairs, 0x24D45001 from the connected cells, each tie within
+       11.9 um of its gate
+   * - ``scan-checks``
+     - 16 chains of 415 or 416, longest hop 121.3 um
+   * - ``hold-area``
+     - 3.38%
+   * - ``ir-bist``
+     - VDD 1.25%, VSS 1.20% at 1.25 times BIST power
+   * - ``decap-capacitance``
+     - 158,136 decap cells, 5.376 nF, 101.3 uA of leakage at 1.2 V
+   * - ``census``
+     - 50,950 placed, 847,617 um2 of standard cells
+
+Sign-off's figures are those of the release build below, which is the
+same layout.
+
+f5 and s10: the release
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+``f2831e0``, with ``build`` on an empty folder, took 6,074 s on 15 cores
+beside the extra-rules run and a CI run. The layout (build f5) is that of
+q5: the final DEF is the same byte for byte. Sign-off run s10::
+
+    SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (s8)
+     - Release 1.1 (s10)
+   * - Setup, func, slow corner (ns)
+     - +0.261
+     - +0.437
+   * - Hold, worst of every mode and corner (ns)
+     - +0.085
+     - +0.084
+   * - Port-register skew of ``clk``, slow (ps)
+     - 194
+     - 186
+   * - Static IR drop, VDD / VSS
+     - 0.32% / 0.34%
+     - 0.33% / 0.32%
+   * - Power, functional workload (mW)
+     - 108.0
+     - 108.7
+   * - Standard cell area (um2)
+     - 825,666
+     - 847,617
+   * - Utilization
+     - 53.3%
+     - 53.7%
+   * - Routing check (s)
+     - 1,310
+     - 4,927
+
+The routing check, which runs the router's rule checker over every wire,
+fill cell included, took most of the run with the decap cells in place. The
+own checks of the same ``make signoff`` all passed; the figures are those of
+q5 in the table above, and the chain and BIST text views matched the
+committed ones. ``runs/signoff.csv`` is this run's. The structural count
+finds 875 undetectable pin faults on the data inputs (804 in release 1.0),
+529 classes once equivalent faults merge (528).
+
+The CI run from a fresh clone of the same commit, with an empty ``HOME``,
+passed 10 of 10 steps in 688 s.
+
+d2: the kit's extra rules
+-------------------------
+
+The kit's 862 DRC rules, the extra ones included, ran on the final layout of
+q5 in a run of their own (``signoff run signoff/motion_estimator_drc.toml
+--only decks``, 6,057 s for DRC and 1,743 s for LVS beside the release run)::
+
+    PASS  lvs          11 of 11 items passed, 1743 s
+    PASS  drc          3 of 3 items passed, 6057 s
+    deck | ran 862 KLayout rules; markers in .../so_drcx_q5/drc
+
+q5's final DEF is byte for byte that of the release build f5, and the two
+GDS files differ only in their header dates, so the run holds for the
+release layout. Run d1 of release 1.0 took 8,818 s for the same rules.
+
+Not run
+-------
+
+The density rules of the kit (there is no metal fill), and a metal-only
+revision on the 1.1 base, which V2, V5 and W9 leave to the first such
+change.
