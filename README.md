@@ -13,14 +13,14 @@ model to the interpolator. It is one flat block on IHP SG13G2 at 120 MHz, with
 clean checkout of commit `f2831e0` (build f5, sign-off run s10) ends in
 SIGNOFF PASS: 29 checks pass, and five have nothing to judge (frozen,
 rebuilt, levels, faults, and record, which writes `runs/signoff.csv`). Every own check passes on the same build. `signoff/pending` is
-empty. Release `v1.1` is tagged on the commit that records that run.
+empty. Release `v1.1` is tagged on commit `1020aec`, which records that run.
 
 ## Release history
 
 | Release | Commit | What changed | Why |
 |---|---|---|---|
 | 1.0 | tag `v1.0`, commit `7ae957f`; layout from build f4 of commit `e5a5651`, sign-off run s8 | The first release: the whole block, full scan with observe registers, memory BIST, the TAP, views and integration notes | First production hand-off |
-| 1.1 | tag `v1.1`, on the commit after `f2831e0` that records run s10 in `runs/signoff.csv`; layout from build f5 of commit `f2831e0`, sign-off run s10 | New base layers on the same die, pins, supply pins and straps: rows cut back one site at the west and east edges; 122 spare clusters for metal-only changes; IDCODE version 2, every bit from a pair of tie cells; decap cells in the fill; clock leaves of at most seven sinks | The 1.0 GDS had wells 0.24 um past the die, and no spare cells, so any fix after tape-out would have needed every mask |
+| 1.1 | tag `v1.1`, commit `1020aec`, which records run s10; layout from build f5 of commit `f2831e0`, sign-off run s10 | New base layers on the same die, pins, supply pins and straps: rows cut back one site at the west and east edges; 122 spare clusters for metal-only changes; IDCODE version 2, every bit from a pair of tie cells; decap cells in the fill; clock leaves of at most seven sinks | The 1.0 GDS had wells 0.24 um past the die, and no spare cells, so any fix after tape-out would have needed every mask |
 
 Release 1.0 stays buildable: check out its tag or commit (`git checkout
 v1.0`, or `git checkout 7ae957f` in a copy without tags), point `build` at
