@@ -12,8 +12,9 @@ model to the interpolator. It is one flat block on IHP SG13G2 at 120 MHz, with
 **Release 1.1 is signed off.** `make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout of commit `f2831e0` (build f5, sign-off run s10) ends in
 SIGNOFF PASS: 29 checks pass, and five have nothing to judge (frozen,
-rebuilt, levels, faults, and record, which writes `runs/signoff.csv`). Every own check passes on the same build. `signoff/pending` is
-empty. Release `v1.1` is tagged on commit `1020aec`, which records that run.
+rebuilt, levels, faults, and record, which writes `runs/signoff.csv`). Every
+own check passes on the same build. `signoff/pending` is empty. Release
+`v1.1` is tagged on commit `1020aec`, which records that run.
 
 ## Release history
 
