@@ -153,6 +153,8 @@ BASE_SPEF_DIR = $(BUILD)/signoff_base/parasitics
 # Sign-off's parasitics of the base layout, which read about 0.1 ns worse at
 # the slow corner than the flow's own extraction
 $(BASE_SPEF_DIR)/extracted: $(R)/6_final.gds
+	@test "$$(realpath build)" = "$$(realpath $(BUILD))" || { echo "the sign-off configuration reads build/," \
+	  "which is not $(BUILD): point build at it for this step"; exit 1; }
 	signoff run $(CONFIG) -D stage=base --only parasitics --out $(BUILD)/signoff_base
 	ls $(BASE_SPEF_DIR)/slow_*.spef $(BASE_SPEF_DIR)/fast_*.spef
 	touch $@
