@@ -356,3 +356,14 @@ signoff: all
 
 # Text views of the scan chains and the BIST, from the final layout
 include flow/text_views.mk
+
+# Revision 1.2: the metal-only change on the layout of release 1.1. The
+# patched sources are a copy under REV12_SRC, and the changed layout is a
+# variant of its own beside the 1.1 one.
+REV12_BUILD = $(BUILD)/rev12
+REV12_SRC = $(REV12_BUILD)/src
+REV12 = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/rev12
+REV12_CONFIG = signoff/$(DESIGN)_rev12.toml
+include eco/rev12/source.mk
+include eco/rev12/layout.mk
+include eco/rev12/checks.mk
