@@ -10,14 +10,25 @@ CONFIG = signoff/$(DESIGN).toml
 include tools/tools.mk
 include flow/flow.mk
 
-# The views come from the ECO's result, the final layout.
-VIEWS_RESULTS ?= $(E)
+# Revision 1.2: the metal-only change on the layout of release 1.1. The
+# patched sources are a copy under REV12_SRC, and the changed layout is a
+# variant of its own beside the 1.1 one.
+REV12_BUILD = $(BUILD)/rev12
+REV12_SRC = $(REV12_BUILD)/src
+REV12 = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/rev12
+REV12_CONFIG = signoff/$(DESIGN)_rev12.toml
+
+# The hand-off views come from the layout that ships, that of revision 1.2,
+# with its chains and its patched sources.
+VIEWS_RESULTS ?= $(REV12)
+VIEWS_CHAINS ?= $(REV12)/scan_chains.json
+VIEWS_SOURCE ?= $(REV12_SRC)
 include flow/views.mk
 
 # The chain description goes with the views.
 views: $(VIEWS_DIR)/scan_chains.json
 
-$(VIEWS_DIR)/scan_chains.json: $(R)/scan_chains.json
+$(VIEWS_DIR)/scan_chains.json: $(VIEWS_CHAINS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -31,7 +42,7 @@ include tools/equivalence.mk
   gds-inside gds-inside-negative spare-checks spare-checks-negative spare-use-negative idcode-ties-negative decap-capacitance \
   base-compare base-compare-negative ci checks signoff
 
-all: gds eco views pictures
+all: gds eco rev12 views pictures
 
 # Reference model and generated cases
 
@@ -52,18 +63,21 @@ bench:
 # Full fields of the cases that the seven bench runs leave out for time
 LONG_CASES = vpan flat candidates_off zoom cut
 STDCELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_DESIGN ?= design.json
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_PACKAGE = $(filter %/me_sram_test_pkg.sv,$(BENCH_FILES))
 
 bench-long:
-	mkdir -p $(BUILD)/bench_long
+	mkdir -p $(CHECK_OUT)/bench_long
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  -j $(NUM_CORES) --top-module me_tb --Mdir $(BUILD)/bench_long -o bench -Wno-SPECIFYIGN \
+	  -j $(NUM_CORES) --top-module me_tb --Mdir $(CHECK_OUT)/bench_long -o bench -Wno-SPECIFYIGN \
 	  -v $(STDCELL_VERILOG)/sg13g2_udp.v -v $(STDCELL_VERILOG)/sg13g2_stdcell.v \
-	  tb/me_sram_test_pkg.sv tb/sram_models/*.sv $(RTL_FILES) $(filter-out tb/me_sram_test_pkg.sv,$(BENCH_FILES)) \
-	  > $(BUILD)/bench_long/build.log 2>&1 || (tail -20 $(BUILD)/bench_long/build.log; exit 1)
+	  $(BENCH_PACKAGE) tb/sram_models/*.sv $(BENCH_RTL) $(filter-out $(BENCH_PACKAGE),$(BENCH_FILES)) \
+	  > $(CHECK_OUT)/bench_long/build.log 2>&1 || (tail -20 $(CHECK_OUT)/bench_long/build.log; exit 1)
 	for name in $(LONG_CASES); do \
-	  $(BUILD)/bench_long/bench +test=case +case=$$name +period_ns=8.333 > $(BUILD)/bench_long/$$name.log 2>&1; \
-	  grep -qx "BENCH PASS" $(BUILD)/bench_long/$$name.log && ! grep -q "BENCH FAIL" $(BUILD)/bench_long/$$name.log \
+	  $(CHECK_OUT)/bench_long/bench +test=case +case=$$name +period_ns=8.333 > $(CHECK_OUT)/bench_long/$$name.log 2>&1; \
+	  grep -qx "BENCH PASS" $(CHECK_OUT)/bench_long/$$name.log && ! grep -q "BENCH FAIL" $(CHECK_OUT)/bench_long/$$name.log \
 	    || { echo "bench-long: $$name FAILED"; exit 1; }; \
 	  echo "bench-long: $$name passes"; \
 	done
@@ -98,41 +112,46 @@ equivalence-negative:
 signoff-early: $(R)/3_place.def
 	signoff run $(CONFIG) --early $(R)/3_place.def --out $(BUILD)/signoff_early
 
-# The project's own checks on the final layout
+# The project's own checks on the final layout. Revision 1.2 runs the same
+# checks on its own layout, chains and list of spares in use, with their
+# outputs in a folder of its own.
 
-FINAL = $(E)
+FINAL ?= $(E)
+CHAINS ?= $(R)/scan_chains.json
+CHECK_OUT ?= $(BUILD)
+FOUR_STATE_ARGS ?=
 
 layout-checks: $(FINAL)/6_final.def
 	python3 scripts/check_layout.py $(FINAL)/6_final.def --config flow/config.mk
 
 scan-checks: $(FINAL)/6_final.def
 	python3 scripts/pending_gate.py check_scan -- \
-	  python3 scripts/check_scan.py $(FINAL)/6_final.def --description $(R)/scan_chains.json
+	  python3 scripts/check_scan.py $(FINAL)/6_final.def --description $(CHAINS) --spare-use $(SPARE_USE)
 
 four-state:
-	BUILD_DIR=$(BUILD)/four_state_reset scripts/four_state_reset.sh
+	BUILD_DIR=$(CHECK_OUT)/four_state_reset scripts/four_state_reset.sh $(FOUR_STATE_ARGS)
 
 four-state-gate: $(FINAL)/6_final.v
-	BUILD_DIR=$(BUILD)/four_state_reset scripts/four_state_reset.sh --netlist $(FINAL)/6_final.v
+	BUILD_DIR=$(CHECK_OUT)/four_state_reset scripts/four_state_reset.sh --netlist $(FINAL)/6_final.v
 
 scan-shift: $(FINAL)/6_final.v
-	scripts/scan_shift_sim $(FINAL)/6_final.v --description $(R)/scan_chains.json \
-	  --build $(BUILD)/scan_shift_sim --simulator "$(SCAN_SIMULATOR)"
+	scripts/scan_shift_sim $(FINAL)/6_final.v --description $(CHAINS) \
+	  --build $(CHECK_OUT)/scan_shift_sim --simulator "$(SCAN_SIMULATOR)"
 
 scan-capture: $(FINAL)/6_final.v
-	scripts/scan_capture_sim $(FINAL)/6_final.v --description $(R)/scan_chains.json \
-	  --build $(BUILD)/scan_capture_sim --simulator "$(SCAN_SIMULATOR)"
+	scripts/scan_capture_sim $(FINAL)/6_final.v --description $(CHAINS) \
+	  --build $(CHECK_OUT)/scan_capture_sim --simulator "$(SCAN_SIMULATOR)"
 
 # The capture test must fail on a copy with one data pin cut from its parity
 # tree, and only on that pin's observe register.
 scan-capture-negative: $(FINAL)/6_final.v
-	scripts/scan_capture_negative $(FINAL)/6_final.v --description $(R)/scan_chains.json \
-	  --build $(BUILD)/negative/scan_capture --simulator "$(SCAN_SIMULATOR)"
+	scripts/scan_capture_negative $(FINAL)/6_final.v --description $(CHAINS) \
+	  --build $(CHECK_OUT)/negative/scan_capture --simulator "$(SCAN_SIMULATOR)"
 
 # Stuck-at faults in the cones of the data inputs that scan blocks and of the wrapped handshakes
 input-faults: $(FINAL)/6_final.v
-	mkdir -p $(BUILD)
-	python3 scripts/count_input_faults.py $(FINAL)/6_final.v --json $(BUILD)/input_faults.json \
+	mkdir -p $(CHECK_OUT)
+	python3 scripts/count_input_faults.py $(FINAL)/6_final.v --json $(CHECK_OUT)/input_faults.json \
 	  $(foreach cell,$(SRAM_CELLS),--liberty $(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
 
 hold-area: $(FINAL)/6_final.def
@@ -150,7 +169,7 @@ gds-inside: $(FINAL)/6_final.gds $(FINAL)/6_final.def
 	$(GDS_INSIDE) $(FINAL)/6_final.gds
 
 # The same check must fail on a copy with a Metal1 box 1 um past the east edge.
-NEGATIVE_GDS = $(BUILD)/negative/gds_inside
+NEGATIVE_GDS = $(CHECK_OUT)/negative/gds_inside
 
 gds-inside-negative: $(FINAL)/6_final.gds $(FINAL)/6_final.def
 	mkdir -p $(NEGATIVE_GDS)
@@ -163,7 +182,7 @@ gds-inside-negative: $(FINAL)/6_final.gds $(FINAL)/6_final.def
 # and the IDCODE tie bank. Spare cells that a metal-only change has taken
 # into the logic are listed in SPARE_USE.
 SPARE_CLUSTERS = 122
-SPARE_USE = flow/spare_use.txt
+SPARE_USE ?= flow/spare_use.txt
 
 spare-checks: $(FINAL)/6_final.def
 	python3 scripts/check_spares.py $(FINAL)/6_final.def --clusters $(SPARE_CLUSTERS) --spare-use $(SPARE_USE)
@@ -175,7 +194,7 @@ spare-checks: $(FINAL)/6_final.def
 # a smaller radius, area bar and clock slot radius. The negatives read an
 # empty list of spare cells in use, so that a later entry in SPARE_USE
 # changes none of them.
-NEGATIVE_SPARES = $(BUILD)/negative/spares
+NEGATIVE_SPARES = $(CHECK_OUT)/negative/spares
 NO_SPARE_USE = --spare-use /dev/null
 
 spare-checks-negative: $(FINAL)/6_final.def
@@ -203,7 +222,7 @@ spare-checks-negative: $(FINAL)/6_final.def
 # scan check when the list of spare cells in use names it and fails when the
 # list is empty. check_spares then finds no fault of that flop, though its
 # reach may fail because the cluster in use is left out of it.
-NEGATIVE_SPARE_USE = $(BUILD)/negative/spare_use
+NEGATIVE_SPARE_USE = $(CHECK_OUT)/negative/spare_use
 
 spare-use-negative: $(FINAL)/6_final.def
 	mkdir -p $(NEGATIVE_SPARE_USE)
@@ -230,7 +249,7 @@ spare-use-negative: $(FINAL)/6_final.def
 # 100 um north and no longer FIXED, and with the wire of bit 1 on the other
 # cell of its pair. Both bits follow IDCODE 0x24D45001 (bit 12 high, bit 1
 # low).
-NEGATIVE_IDCODE = $(BUILD)/negative/idcode_ties
+NEGATIVE_IDCODE = $(CHECK_OUT)/negative/idcode_ties
 
 idcode-ties-negative: $(FINAL)/6_final.def
 	mkdir -p $(NEGATIVE_IDCODE)
@@ -256,7 +275,7 @@ base-compare: $(FINAL)/6_final.def $(VIEWS_DIR)/$(DESIGN).lef
 
 # The same comparison must fail on a copy of the final DEF with the pin
 # pt_in[0] moved 1 mm north and a rail in mid-core removed.
-NEGATIVE_BASE = $(BUILD)/negative/base_compare
+NEGATIVE_BASE = $(CHECK_OUT)/negative/base_compare
 
 base-compare-negative: $(FINAL)/6_final.def $(VIEWS_DIR)/$(DESIGN).lef
 	mkdir -p $(NEGATIVE_BASE)
@@ -271,8 +290,8 @@ base-compare-negative: $(FINAL)/6_final.def $(VIEWS_DIR)/$(DESIGN).lef
 
 # Capacitance of the decap cells (typical corner), per cell and on the final layout
 decap-capacitance: $(FINAL)/6_final.def
-	mkdir -p $(BUILD)
-	scripts/decap_capacitance.sh $(FINAL)/6_final.def | tee $(BUILD)/decap_capacitance.txt
+	mkdir -p $(CHECK_OUT)
+	scripts/decap_capacitance.sh $(FINAL)/6_final.def | tee $(CHECK_OUT)/decap_capacitance.txt
 
 # Placed instances by class and cell area, beside the synthesized netlist's counts
 .PHONY: census
@@ -283,7 +302,7 @@ census: $(FINAL)/6_final.def $(BLOCK_NETLIST)
 	cat $(BUILD)/census.txt
 
 ir-bist: $(FINAL)/6_final.def
-	IR_DEF=$(FINAL)/6_final.def IR_OUT_DIR=$(BUILD)/ir_bist $(PNR_RUN) scripts/ir_bist.tcl
+	IR_DEF=$(FINAL)/6_final.def IR_OUT_DIR=$(CHECK_OUT)/ir_bist $(PNR_RUN) scripts/ir_bist.tcl
 
 # Hand-off views against the netlist, the floorplan and the limits, as built by make views
 VIEWS_CHECK = python3 scripts/check_views.py --design $(DESIGN) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)" \
@@ -295,7 +314,7 @@ views-check:
 # The same check must fail on a copy of the views with a pin on the wrong
 # layer, TopMetal1 left open and TopMetal2 closed, a budget without its
 # reference, a missing SDC and a Liberty pin renamed, and name each fault.
-NEGATIVE_VIEWS = $(BUILD)/negative/views
+NEGATIVE_VIEWS = $(CHECK_OUT)/negative/views
 SLOW_VIEWS_LIB = $(DESIGN)_$(firstword $(VIEWS_CORNERS)).lib
 
 views-check-negative:
@@ -319,7 +338,7 @@ views-check-negative:
 # Tables for the integration notes, after sign-off and the IR check at BIST power
 integration-tables:
 	python3 scripts/write_integration_tables.py --def $(FINAL)/6_final.def --insertion $(VIEWS_DIR)/insertion_delay.rpt \
-	  --ir-report $(BUILD)/ir_bist/ir_bist.rpt --power-report $(BUILD)/signoff/$(DESIGN)/report.json \
+	  --ir-report $(CHECK_OUT)/ir_bist/ir_bist.rpt --power-report $(BUILD)/signoff/$(DESIGN)/report.json \
 	  --typical-corner $(filter typ_%,$(VIEWS_CORNERS)) --output doc/generated/integration_tables.rst
 
 negative-checks:
@@ -342,28 +361,24 @@ ci:
 
 # Whole sign-off from a clean checkout
 
+# Own checks of release 1.1 on its layout. The hand-off views are those of
+# revision 1.2, whose own checks (rev12-checks) include theirs.
 checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift \
-  scan-capture scan-capture-negative input-faults ir-bist views-check views-check-negative text-views-check \
-  gds-inside gds-inside-negative spare-checks spare-checks-negative spare-use-negative idcode-ties-negative \
-  base-compare base-compare-negative decap-capacitance
+  scan-capture scan-capture-negative input-faults ir-bist gds-inside gds-inside-negative spare-checks \
+  spare-checks-negative spare-use-negative idcode-ties-negative base-compare base-compare-negative decap-capacitance
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
 signoff: all
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+	signoff run $(REV12_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_rev12
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory rev12-checks
 
 # Text views of the scan chains and the BIST, from the final layout
 include flow/text_views.mk
 
-# Revision 1.2: the metal-only change on the layout of release 1.1. The
-# patched sources are a copy under REV12_SRC, and the changed layout is a
-# variant of its own beside the 1.1 one.
-REV12_BUILD = $(BUILD)/rev12
-REV12_SRC = $(REV12_BUILD)/src
-REV12 = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/rev12
-REV12_CONFIG = signoff/$(DESIGN)_rev12.toml
 include eco/rev12/source.mk
 include eco/rev12/layout.mk
 include eco/rev12/checks.mk

@@ -12,10 +12,10 @@ STDCELL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 views: $(TEXT_VIEWS)
 
 # Scan chains of the final layout
-$(VIEWS_DIR)/scan_chains.txt: $(FINAL)/6_final.def $(R)/scan_chains.json $(R)/1_2_yosys.v scripts/write_scan_view.py \
+$(VIEWS_DIR)/scan_chains.txt: $(VIEWS_RESULTS)/6_final.def $(VIEWS_CHAINS) $(R)/1_2_yosys.v scripts/write_scan_view.py \
   scripts/check_scan.py scripts/layout_db.py constraints/shift.sdc constraints/capture.sdc
 	mkdir -p $(VIEWS_DIR)
-	python3 scripts/write_scan_view.py $(FINAL)/6_final.def $(R)/scan_chains.json \
+	python3 scripts/write_scan_view.py $(VIEWS_RESULTS)/6_final.def $(VIEWS_CHAINS) \
 	  --netlist $(R)/1_2_yosys.v --liberty $(STDCELL_LIBERTY) --out $@
 
 # The bench's BIST run through the TAP, on the RTL, for the cycle count
@@ -23,12 +23,17 @@ BIST_BENCH = $(TEXT_VIEWS_WORK_DIR)/bench/bench
 BIST_VIEW_LOG ?= $(TEXT_VIEWS_WORK_DIR)/bist.log
 BIST_VIEW_RUN ?= +test=bist +case=static on the RTL
 
-$(BIST_BENCH): design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/sram_models/*.sv)
+VIEWS_BENCH_DESIGN = $(VIEWS_SOURCE)/design.json
+VIEWS_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(VIEWS_BENCH_DESIGN)"))["bench"]["files"]))')
+VIEWS_BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(VIEWS_BENCH_DESIGN)"))["files"]))')
+VIEWS_BENCH_PACKAGE = $(filter %/me_sram_test_pkg.sv,$(VIEWS_BENCH_FILES))
+
+$(BIST_BENCH): $(VIEWS_BENCH_DESIGN) $(wildcard $(VIEWS_SOURCE)/rtl/*.sv $(VIEWS_SOURCE)/tb/*.sv tb/sram_models/*.sv)
 	mkdir -p $(dir $@)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  -j $(NUM_CORES) --top-module me_tb --Mdir $(dir $@) -o bench -Wno-SPECIFYIGN \
 	  -v $(STDCELL_VERILOG)/sg13g2_udp.v -v $(STDCELL_VERILOG)/sg13g2_stdcell.v \
-	  tb/me_sram_test_pkg.sv tb/sram_models/*.sv $(RTL_FILES) $(filter-out tb/me_sram_test_pkg.sv,$(BENCH_FILES)) \
+	  $(VIEWS_BENCH_PACKAGE) tb/sram_models/*.sv $(VIEWS_BENCH_RTL) $(filter-out $(VIEWS_BENCH_PACKAGE),$(VIEWS_BENCH_FILES)) \
 	  > $(dir $@)build.log 2>&1 || (tail -20 $(dir $@)build.log; exit 1)
 
 $(TEXT_VIEWS_WORK_DIR)/bist.log: $(BIST_BENCH)
@@ -36,10 +41,10 @@ $(TEXT_VIEWS_WORK_DIR)/bist.log: $(BIST_BENCH)
 	  || (tail -20 $@.new; exit 1)
 	mv $@.new $@
 
-$(VIEWS_DIR)/bist.txt: $(BIST_VIEW_LOG) scripts/write_bist_view.py rtl/me_mbist.sv rtl/me_tap.sv rtl/me_idcode.sv \
-  rtl/motion_estimator.sv rtl/me_sram_512x64.sv rtl/me_sram_512x32.sv doc/specification.rst
+$(VIEWS_DIR)/bist.txt: $(BIST_VIEW_LOG) scripts/write_bist_view.py $(addprefix $(VIEWS_SOURCE)/rtl/,me_mbist.sv me_tap.sv \
+  me_idcode.sv motion_estimator.sv me_sram_512x64.sv me_sram_512x32.sv) doc/specification.rst
 	mkdir -p $(VIEWS_DIR)
-	python3 scripts/write_bist_view.py --log $(BIST_VIEW_LOG) --run "$(BIST_VIEW_RUN)" --rtl rtl \
+	python3 scripts/write_bist_view.py --log $(BIST_VIEW_LOG) --run "$(BIST_VIEW_RUN)" --rtl $(VIEWS_SOURCE)/rtl \
 	  --spec doc/specification.rst --out $@
 
 # The committed copies must be those that make writes from this build.

@@ -13,6 +13,40 @@ synth = "build/rev12/synth/motion_estimator.v"
 def = "build/results/ihp-sg13g2/motion_estimator/rev12/6_final.def"
 gds = "build/results/ihp-sg13g2/motion_estimator/rev12/6_final.gds"
 
+# The start is the 1.1 final layout as the frozen scripts rebuild it; make
+# holds it to release build f5 by its digest before the change runs.
+[frozen]
+start = "build/results/ihp-sg13g2/motion_estimator/eco/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+# Only TopVia1 and TopMetal1 carry no signal. The supply wiring below them
+# is compared with the 1.1 layout by the project's own check, because a
+# layer kept here counts signal and supply wires alike.
+layers = ["TopVia1", "TopMetal1"]
+reason = "metal-only change of revision 1.2 on the base layers of release 1.1"
+
+# The change adds, removes, moves and resizes no cell. It reroutes the 44
+# nets whose pins change (15 new nets, 25 nets of 1.1 that gain or lose a
+# pin, and the four chain links) and no other.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 44
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/sram_models/me_sram_1p_bist.sv", "tb/sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
