@@ -94,7 +94,7 @@ place-checks: $(R)/3_place.def
 	python3 scripts/pending_gate.py check_scan -- \
 	  python3 scripts/check_scan.py $(R)/3_place.def --description $(R)/scan_chains.json --scan-enable-fanout 1000
 	python3 scripts/check_spares.py $(R)/3_place.def --clusters $(SPARE_CLUSTERS) --no-clock-slots
-	python3 scripts/check_idcode_ties.py $(R)/3_place.def
+	python3 scripts/check_idcode_ties.py $(R)/3_place.def --value $(IDCODE_VALUE_1_1)
 
 # The same check must fail on a copy with one macro moved onto another.
 place-checks-negative: $(R)/3_place.def
@@ -183,10 +183,11 @@ gds-inside-negative: $(FINAL)/6_final.gds $(FINAL)/6_final.def
 # into the logic are listed in SPARE_USE.
 SPARE_CLUSTERS = 122
 SPARE_USE ?= flow/spare_use.txt
+IDCODE_VALUE_1_1 = 0x24D45001
 
 spare-checks: $(FINAL)/6_final.def
 	python3 scripts/check_spares.py $(FINAL)/6_final.def --clusters $(SPARE_CLUSTERS) --spare-use $(SPARE_USE)
-	python3 scripts/check_idcode_ties.py $(FINAL)/6_final.def
+	python3 scripts/check_idcode_ties.py $(FINAL)/6_final.def --value $(IDCODE_VALUE_1_1)
 
 # The same checks must fail on a copy without cluster 007, with an input of
 # cluster 003 left open, the SCD of spare_011_flop on the tie net of cluster
@@ -245,23 +246,23 @@ spare-use-negative: $(FINAL)/6_final.def
 	! grep -q "error: .*spare_011_" $(NEGATIVE_SPARE_USE)/check_spares_listed.log
 	grep -qF "spare_011_flop Q (output) is on spare_011_flop_scan, expected open" $(NEGATIVE_SPARE_USE)/check_spares.log
 
-# The IDCODE check must fail on a copy with the open cell of bit 12 moved
-# 100 um north and no longer FIXED, and with the wire of bit 1 on the other
-# cell of its pair. Both bits follow IDCODE 0x24D45001 (bit 12 high, bit 1
-# low).
-NEGATIVE_IDCODE = $(CHECK_OUT)/negative/idcode_ties
+# The IDCODE check must fail on a copy with two faults that follow the
+# expected value: the wire of its lowest 1 bit moved to the low cell of the
+# pair, and the open cell of its lowest 0 bit moved 100 um north and no
+# longer FIXED. The copy's maker writes the messages that the check must
+# print. $(call idcode_negative,DEF,VALUE,FOLDER)
+define idcode_negative
+	mkdir -p $(3)
+	python3 scripts/make_idcode_copy.py $(1) $(3)/6_final.def --value $(2) --messages $(3)/messages.txt
+	! python3 scripts/check_idcode_ties.py $(3)/6_final.def --value $(2) > $(3)/check.log
+	grep -e "error:" -e "check_idcode_ties:" $(3)/check.log
+	while read -r message; do \
+	  grep -qF "$$message" $(3)/check.log || { echo "not reported: $$message"; exit 1; }; \
+	done < $(3)/messages.txt
+endef
 
 idcode-ties-negative: $(FINAL)/6_final.def
-	mkdir -p $(NEGATIVE_IDCODE)
-	sed -e '/^ *- u_tap\.u_idcode\.g_bit\\\[12\\\]\.u_low /s/+ FIXED ( \([0-9]*\) \([0-9]*\) )/+ PLACED ( \1 1\2 )/' \
-	  -e 's/g_bit\\\[1\\\]\.u_low L_LO/BIT_1_SWAP/' -e 's/g_bit\\\[1\\\]\.u_high L_HI/g_bit\\[1\\].u_low L_LO/' \
-	  -e 's/BIT_1_SWAP/g_bit\\[1\\].u_high L_HI/' $(FINAL)/6_final.def > $(NEGATIVE_IDCODE)/6_final.def
-	! python3 scripts/check_idcode_ties.py $(NEGATIVE_IDCODE)/6_final.def > $(NEGATIVE_IDCODE)/check.log
-	grep -e "error:" -e "check_idcode_ties:" $(NEGATIVE_IDCODE)/check.log
-	grep -qF "1 of 62 IDCODE tie cells not FIXED (FIRM), such as u_tap.u_idcode.g_bit[12].u_low (PLACED)" \
-	  $(NEGATIVE_IDCODE)/check.log
-	grep -qF "bit 12: pair not in one row" $(NEGATIVE_IDCODE)/check.log
-	grep -qF "bit 1: the high cell is connected, IDCODE 0x24D45001 needs the low cell" $(NEGATIVE_IDCODE)/check.log
+	$(call idcode_negative,$(FINAL)/6_final.def,$(IDCODE_VALUE_1_1),$(CHECK_OUT)/negative/idcode_ties)
 
 # The fixed frame of the layout (die, tracks, macros, pins, supply straps and
 # vias, rails and the view LEF) against release 1.0. Its frame file was
@@ -370,9 +371,17 @@ checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-s
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
+# Both configurations run side by side, each in about 90 minutes and 10 GB,
+# and each prints its log when it ends.
+SIGNOFF_RUNS = $(DESIGN):$(CONFIG) $(DESIGN)_rev12:$(REV12_CONFIG)
+
 signoff: all
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
-	signoff run $(REV12_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_rev12
+	mkdir -p $(BUILD)/signoff
+	@pids=""; for run in $(SIGNOFF_RUNS); do \
+	  name=$${run%%:*}; config=$${run#*:}; \
+	  ( signoff run $$config $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1; \
+	    status=$$?; cat $(BUILD)/signoff/$$name.log; exit $$status ) & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed -eq 0
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory rev12-checks
 

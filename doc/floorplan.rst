@@ -548,6 +548,31 @@ The spare flop needs a clock, a reset and a decision on scan:
   the scan chain view are then written again with the new lengths, which
   must stay within the chain targets.
 
+The 150 um reach is a property of the 1.1 base, where no spare is in use,
+and is checked there. A change takes its cells from the clusters nearest
+its logic, which leaves the cells around them farther from the next free
+spare. On a changed layout the spare check therefore measures, kind by kind,
+the straight-line distance from every standard cell to the nearest spare of
+that kind still unused, and holds it to 356 um. This bar allows a change to
+take cells from four neighbouring clusters at a band corner, the worst place
+for them. With columns at a pitch of 178.08 um and rows at 137.67 um, the
+four clusters nearest the corner stand at (89.04, 68.84), (267.12, 68.84),
+(89.04, 206.51) and (267.12, 206.51) um from it, and a cell at the corner
+then has its nearest free cluster at (89.04, 344.17) um:
+
+.. code-block:: text
+
+   one cluster in use    sqrt(89.04^2 + 206.51^2) = 224.9 um
+   four clusters in use  sqrt(89.04^2 + 344.17^2) = 355.5 um
+
+With every cell of clusters 054, 055, 072 and 073, the four nearest
+(89, 1,063) um, marked as in use on build q5, the farthest cell is 319.7 um
+from a free flop and 327.1 um from a free buffer, the largest of the ten
+kinds. For every unused spare flop the check also lists the nearest net of
+the ``scan_en`` tree and the nearest net of the ``func_rst`` or ``core_rst``
+tree that drive fewer than eight loads, and the distance to their nearest
+pin.
+
 IDCODE tie pairs
 ~~~~~~~~~~~~~~~~
 

@@ -2,7 +2,6 @@
 """IDCODE tie cell pairs of a placed or routed DEF: bank, pairs, nets and value."""
 
 import argparse
-import os
 import re
 import sys
 
@@ -11,17 +10,6 @@ from layout_db import LayoutError, default_lefs, placed_box, read_def, read_lefs
 BITS = range(1, 32)
 CELLS = {"high": ("sg13g2_tiehi", "L_HI"), "low": ("sg13g2_tielo", "L_LO")}
 IDCODE_CELL = re.compile(r"^u_tap[./]u_idcode[./]")
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-
-
-def rtl_value(path):
-    """IDCODE_VALUE of the TAP's RTL."""
-    with open(path) as handle:
-        text = handle.read()
-    found = re.search(r"\bIDCODE_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", text)
-    if not found:
-        raise LayoutError(f"{path}: no IDCODE_VALUE = 32'h...")
-    return int(found.group(1).replace("_", ""), 16)
 
 
 def centre(component, macro):
@@ -61,9 +49,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and SRAMs)")
-    parser.add_argument("--value", help="expected IDCODE, hexadecimal (default: IDCODE_VALUE of --tap-rtl)")
-    parser.add_argument("--tap-rtl", default=os.path.join(ROOT, "rtl", "me_tap.sv"),
-                        help="TAP RTL that gives IDCODE_VALUE")
+    parser.add_argument("--value", required=True, help="expected IDCODE, hexadecimal (0x24D45001)")
     parser.add_argument("--pair-pitch", type=float, default=2.88,
                         help="distance in um from the high cell's origin to the low cell's")
     parser.add_argument("--max-distance", type=float, default=150.0,
@@ -77,10 +63,7 @@ def main():
     try:
         macros, _, _ = read_lefs(args.lef or default_lefs())
         design = read_def(args.def_file)
-        if args.value:
-            expected, origin = int(args.value, 16), "--value"
-        else:
-            expected, origin = rtl_value(args.tap_rtl), args.tap_rtl
+        expected = int(args.value, 16)
     except (LayoutError, OSError, ValueError) as error:
         print(f"check_idcode_ties: FAIL, {error}")
         return 1
@@ -189,7 +172,7 @@ def main():
 
     print(f"check_idcode_ties: {args.def_file}")
     print(f"  tie cells FIXED (FIRM) {fixed} of 62, pairs in one row at {args.pair_pitch:g} um {paired} of 31")
-    print(f"  IDCODE from the connected cells 0x{layout_value:08X}, expected 0x{expected:08X} ({origin})")
+    print(f"  IDCODE from the connected cells 0x{layout_value:08X}, expected 0x{expected:08X}")
     if distances:
         distance, bit, inst = max(distances)
         print(f"  largest distance from a connected tie to its load {distance:.1f} um (bit {bit}, {inst}), "

@@ -26,6 +26,8 @@ MIX = {
     "xor": "sg13g2_xor2_1",
     "buf": "sg13g2_buf_4",
 }
+KINDS = {"inv": "inverter", "nand": "NAND2", "nor": "NOR2", "aoi": "AOI21", "mux": "MUX2", "xor": "XOR2",
+         "buf": "buffer", "delay": "delay cell", "flop": "flop", "tie": "tie"}
 TIE_PIN = "L_LO"
 FLOP_TIED = ("CLK", "D", "SCD", "SCE", "RESET_B")
 SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
@@ -226,6 +228,104 @@ def clock_slots(design, macros, flops, port, fanout, radius, every):
     return lines, problems
 
 
+def kind_of(member):
+    return re.sub(r"_[ab]$", "", member)
+
+
+def kind_reach(cells, clusters, used, macros, bar):
+    """Straight-line distance from every standard cell to the nearest unused spare of each kind."""
+    lines = [f"  reach by kind: straight line from each of {len(cells)} standard cells to the nearest unused "
+             f"spare of the kind, bar {bar:g} um",
+             f"    {'kind':10s} {'unused':>6s} {'median':>7s} {'p90':>7s} {'p99':>7s} {'max':>7s}  farthest cell"]
+    problems = []
+    points = numpy.array([(x, y) for _, x, y in cells])
+    for kind, label in KINDS.items():
+        spares = [(component.name, placed_centre(component, macros)) for members in clusters.values()
+                  for member, component in members.items()
+                  if kind_of(member) == kind and component.name not in used and component.x is not None]
+        if not spares:
+            problems.append(f"no unused spare {label} left")
+            continue
+        distances, which = nearest(points, numpy.array([centre for _, centre in spares]), "euclidean")
+        median, p90, p99 = numpy.percentile(distances, [50, 90, 99])
+        far = int(distances.argmax())
+        lines.append(f"    {label:10s} {len(spares):6d} {median:7.1f} {p90:7.1f} {p99:7.1f} {distances[far]:7.1f}  "
+                     f"{cells[far][0]} ({cells[far][1]:.1f}, {cells[far][2]:.1f}) to {spares[which[far]][0]}")
+        beyond = numpy.flatnonzero(distances > bar)
+        if len(beyond):
+            examples = ", ".join(f"{cells[i][0]} {distances[i]:.1f} um" for i in beyond[numpy.argsort(-distances[beyond])][:3])
+            problems.append(f"{label}: {len(beyond)} standard cells farther than {bar:g} um from an unused spare "
+                            f"{label}, such as {examples}")
+    return lines, problems
+
+
+def placed_centre(component, macros):
+    x0, y0, x1, y1 = placed_box(component, macros[component.master])
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def repeater_tree(design, macros, net):
+    """Nets of a buffer and inverter tree from a root net: (net, loads, inverted, pin centres)."""
+    result = []
+    stack = [(net, None, False)]
+    seen = set()
+    while stack:
+        net, driver, inverted = stack.pop()
+        if net in seen or net not in design.nets:
+            continue
+        seen.add(net)
+        loads = 0
+        centres = []
+        for inst, pin in design.nets[net]:
+            if inst is None:
+                continue
+            component = design.components.get(inst)
+            if component is None or component.x is None:
+                continue
+            centres.append(placed_centre(component, macros))
+            if inst == driver or macros[component.master].pins.get(pin) == "OUTPUT":
+                continue
+            loads += 1
+            if REPEATER.match(component.master):
+                output = component.pins.get("Y" if "_inv_" in component.master else "X")
+                if output:
+                    stack.append((output, inst, inverted ^ ("_inv_" in component.master)))
+        result.append((net, loads, inverted, centres))
+    return result
+
+
+def flop_nets(design, macros, flops, scan_enable, resets, fanout):
+    """Nearest scan enable and reset nets with room for each spare flop; report lines and problems."""
+    lines = []
+    problems = []
+    scan_root = design.pins.get(scan_enable, {}).get("net")
+    trees = {"scan enable": [], "reset": []}
+    for label, root in [("scan enable", scan_root)] + [("reset", reset) for reset in resets]:
+        nets = repeater_tree(design, macros, root) if root else []
+        room = [entry for entry in nets if entry[1] < fanout and entry[3]]
+        if not nets:
+            problems.append(f"no {label} net {root or scan_enable} in the design")
+        trees[label] += room
+        lines.append(f"  {label} tree from {root}: {len(nets)} nets, {len(room)} with fewer than {fanout} loads")
+    for label, room in trees.items():
+        if not room and not problems:
+            problems.append(f"no {label} net with fewer than {fanout} loads")
+    if problems or not flops:
+        return lines, problems
+    lines.append(f"  spare flops: nearest {scan_enable} and {' or '.join(resets)} nets with room "
+                 f"(Manhattan to the nearest pin)")
+    for flop in flops:
+        x, y = placed_centre(flop, macros)
+        parts = []
+        for label in ("scan enable", "reset"):
+            best = min(((min(abs(x - px) + abs(y - py) for px, py in centres), net, loads, inverted)
+                        for net, loads, inverted, centres in trees[label]), key=lambda item: item[0])
+            distance, net, loads, inverted = best
+            parts.append(f"{net} ({loads} loads{', inverted' if inverted else ''}) {distance:.1f} um")
+        lines.append(f"    {flop.name:16s} {parts[0]:44s} {parts[1]}")
+    return lines, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF")
@@ -245,6 +345,14 @@ def main():
                         help="print every spare flop's nearest leaf with a free slot")
     parser.add_argument("--no-clock-slots", action="store_true",
                         help="leave out the clock slot check, for a DEF before the clock tree")
+    parser.add_argument("--changed", action="store_true",
+                        help="changed layout: reach by kind to the unused spares against --bar, not --radius")
+    parser.add_argument("--bar", type=float, default=356.0,
+                        help="largest straight-line distance in um from a standard cell to an unused spare of each kind")
+    parser.add_argument("--scan-enable", default="scan_en", help="scan enable port, for the spare flops' nets")
+    parser.add_argument("--reset-net", nargs="+", default=["func_rst", "core_rst"],
+                        help="root nets of the synchronous reset trees of clk")
+    parser.add_argument("--load-limit", type=int, default=8, help="loads of a full scan enable or reset net")
     args = parser.parse_args()
 
     try:
@@ -359,7 +467,7 @@ def main():
             distances, which = nearest(points, centre_points, metric)
             far = int(distances.argmax())
             worst[metric] = (distances[far], cells[far][0], centres[which[far]][0])
-            if metric == "euclidean":
+            if metric == "euclidean" and not args.changed:
                 beyond = numpy.flatnonzero(distances > args.radius)
                 if len(beyond):
                     examples = ", ".join(f"{cells[i][0]} at {distances[i]:.1f} um from spare_{centres[which[i]][0]:03d}"
@@ -370,6 +478,16 @@ def main():
         problems.append("no placed standard cells")
     elif not centres:
         problems.append("no cluster left out of use to measure the reach to")
+
+    # A changed layout: reach by kind, and the nets that the spare flops can join
+    kind_lines = []
+    if args.changed and cells:
+        logic = [cell for cell in cells if not (SPARE.match(cell[0]) and cell[0] not in used)]
+        kind_lines, kind_problems = kind_reach(logic, clusters, used, macros, args.bar)
+        net_lines, net_problems = flop_nets(design, macros, idle_flops, args.scan_enable, args.reset_net,
+                                            args.load_limit)
+        kind_lines += net_lines
+        problems = kind_problems + net_problems + problems
 
     # Clock slots for the spare flops, on a DEF with the clock tree
     slot_lines = []
@@ -394,11 +512,11 @@ def main():
     for metric in ("euclidean", "manhattan"):
         if metric in worst:
             distance, cell, cluster = worst[metric]
-            bar = f", radius {args.radius:g} um" if metric == "euclidean" else ", for information"
+            bar = f", radius {args.radius:g} um" if metric == "euclidean" and not args.changed else ", for information"
             print(f"  largest {metric} distance {distance:.1f} um, {cell} to spare_{cluster:03d}{bar}")
     if args.no_clock_slots:
         print(f"  note: clock slots for the spare flops not checked (--no-clock-slots); they need the clock tree")
-    for line in slot_lines:
+    for line in slot_lines + kind_lines:
         print(line)
     for problem in problems[:40]:
         print(f"  error: {problem}")
