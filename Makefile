@@ -336,10 +336,12 @@ views-check-negative:
 	grep -qF "capture.sdc is missing" $(NEGATIVE_VIEWS)/check.log
 	grep -qF "$(SLOW_VIEWS_LIB): no pin tap_tms" $(NEGATIVE_VIEWS)/check.log
 
-# Tables for the integration notes, after sign-off and the IR check at BIST power
+# Tables for the integration notes, after sign-off and the IR check at BIST
+# power of the layout that ships (revision 1.2)
 integration-tables:
-	python3 scripts/write_integration_tables.py --def $(FINAL)/6_final.def --insertion $(VIEWS_DIR)/insertion_delay.rpt \
-	  --ir-report $(CHECK_OUT)/ir_bist/ir_bist.rpt --power-report $(BUILD)/signoff/$(DESIGN)/report.json \
+	python3 scripts/write_integration_tables.py --def $(VIEWS_RESULTS)/6_final.def \
+	  --insertion $(VIEWS_DIR)/insertion_delay.rpt --ir-report $(REV12_BUILD)/checks/ir_bist/ir_bist.rpt \
+	  --power-report $(BUILD)/signoff/$(DESIGN)_rev12/report.json \
 	  --typical-corner $(filter typ_%,$(VIEWS_CORNERS)) --output doc/generated/integration_tables.rst
 
 negative-checks:

@@ -573,6 +573,49 @@ the ``scan_en`` tree and the nearest net of the ``func_rst`` or ``core_rst``
 tree that drive fewer than eight loads, and the distance to their nearest
 pin.
 
+Spares in use
+~~~~~~~~~~~~~
+
+Revision 1.2 takes cells from the four clusters nearest the intake's
+handshake logic, which stands at the west edge of band N (about x = 4 to
+22 um, y = 1,047 to 1,062 um). Each cluster gives one of the four new flops
+and the gates on its ``D`` input; the rest of each cluster stays tied off.
+The change's table (``eco/rev12/connections.txt``) gives every pin, and
+``eco/rev12/spare_use.txt`` lists the cells for the checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place of the flop (um)
+     - Register
+     - Cells taken
+   * - 054
+     - (72.96, 1,058.40)
+     - ``cur_head_q``
+     - ``flop``, ``inv_a``, ``nand_a``, ``nor_a``
+   * - 055
+     - (251.04, 1,058.40)
+     - ``cur_skip_q``
+     - ``flop``, ``nand_a``, ``nor_a``, ``nor_b``
+   * - 072
+     - (72.96, 1,198.26)
+     - ``ref_head_q``
+     - ``flop``, ``nand_a``, ``nor_a``
+   * - 073
+     - (251.04, 1,198.26)
+     - ``ref_skip_q``
+     - ``flop``, ``nand_a``, ``nor_a``, ``nor_b``
+
+The inverter of cluster 054 gives the complement of the waiting state (no
+reset and no field) to the ``D`` gate of all four flops, which is their
+synchronous reset. Each flop takes a leaf of ``clk`` that drove seven sinks,
+a tie-high net of the functional flops nearby on ``RESET_B``, a ``scan_en``
+net of six or fewer loads on ``SCE``, and the chain link beside it (four
+links on chains 2 and 3, which grow to 418 flops). No delay cell was needed
+for hold and no antenna fault arose, so the clusters' delay cells and
+buffers are all still free.
+
 IDCODE tie pairs
 ~~~~~~~~~~~~~~~~
 

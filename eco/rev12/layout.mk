@@ -66,3 +66,18 @@ REV12_OWN_CHECKS = bench-long layout-checks scan-checks hold-area hold-area-nega
 
 rev12-checks: rev12 views
 	$(MAKE) --no-print-directory $(REV12_CHECK_VARS) $(REV12_OWN_CHECKS)
+
+# Picture of the change: the rerouted nets and the spare cells taken
+REV12_REROUTED = $(REV12_BUILD)/rerouted_nets.txt
+
+$(REV12_REROUTED): $(E)/6_final.def $(REV12)/6_final.def eco/rev12/rerouted_nets.py
+	python3 eco/rev12/rerouted_nets.py $(E)/6_final.def $(REV12)/6_final.def -o $@
+
+$(IMAGE_DIR)/change_rev12.png: $(REV12)/6_final.def $(REV12_REROUTED) eco/rev12/change_image.tcl
+	mkdir -p $(IMAGE_DIR)
+	$(LEF_ENV) STAGE_DEF=$(REV12)/6_final.def CHANGE_NETS=$(REV12_REROUTED) \
+	  CHANGE_CELLS="$$(grep -v '^#' eco/rev12/spare_use.txt | tr '\n' ' ')" IMAGE_PREFIX=$(IMAGE_DIR)/change_rev12 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui eco/rev12/change_image.tcl \
+	  > $(IMAGE_DIR)/change_rev12.log 2>&1 || (tail -20 $(IMAGE_DIR)/change_rev12.log; exit 1)
+
+rev12-layout: $(IMAGE_DIR)/change_rev12.png
