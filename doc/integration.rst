@@ -73,14 +73,23 @@ final netlist and the corner's parasitics. They do not hold the budgets as
 numbers (those are in the SDC files), the test modes' case analysis, the
 crossings between the three clocks, or the internal hold margins.
 
-Note that while the block waits for a field, ``cur_ready`` and ``ref_ready``
-depend in the same cycle on the other stream's ``valid`` and ``first``. This
-is how both first words are taken together. The path from those inputs to
-the two ready outputs is timed within the port budgets, so the frame-store
-controller must keep its own logic on both sides within them, and no
-``ready`` may reach the ``valid`` or ``first`` of either stream in the same
-cycle, or a combinational loop closes (*Rasalgethi-ME interface*, section
-Luma input streams).
+Both ``ready`` outputs of the luma streams come from registers in every
+state, so no input port reaches them within a cycle, and the frame-store
+controller may derive ``valid``, ``first`` or data of either stream from
+either ``ready`` in the same cycle. In return, it must keep to the source
+rule on both streams: once ``valid`` is high, the word and ``first`` stay
+until the word is taken. While the block waits for a field, it drops words
+with ``first`` low at one every two cycles and takes both first words in the
+cycle after both were offered (*Rasalgethi-ME interface*, section Luma input
+streams).
+
+Note that in release 1.1 both ``ready`` outputs depended in the same cycle on
+the other stream's ``valid`` and ``first`` while the block waited. The
+controller then had to keep its own logic on both sides of those paths within
+the port budgets, and no ``ready`` could reach the ``valid`` or ``first`` of
+either stream in the same cycle, because that closed a combinational loop.
+In release 1.2 no path runs from an input port to either ``ready``, and each
+port keeps its own budget.
 
 Clocks and resets
 -----------------

@@ -69,41 +69,66 @@ previous field (``ref_``). A word moves on a rising ``clk`` edge where
 
 A field is 270 lines of 960 samples, sent in raster order as 120 words a line,
 32,400 words in all. ``first`` is looked at only while the block waits for a
-field. Within a field the block counts words and ignores ``first``.
+field, and only with ``valid`` high. Within a field the block counts words and
+ignores ``first``.
 
-Field start. While waiting, a word with ``first`` low is accepted and dropped.
-A word with ``first`` high is held (``ready`` low) until the other stream also
-offers a word with ``first`` high and both strips can take a new field. Both
-first words are then accepted in the same cycle. The two streams therefore
-always start a field together, also after a reset or a BIST run in which one
-stream had gone further than the other.
+Source rule. On both input streams, once ``valid`` is high, the word and
+``first`` must stay unchanged until the word is taken. The block relies on it
+while it waits for a field, because it decides to take a word one cycle after
+it has seen it. Only a reset or a BIST run lifts the rule, while the function
+is held: from the sixth ``clk`` edge after ``rst_n`` falls until it rises, and
+from 12 cycles after the Update-DR that starts BIST until the run ends, a
+source may withdraw or change its word.
 
-Note that while the block waits for a field start, each ``ready`` is decoded
-in the same cycle from the other stream's ``valid`` and ``first``, through
-logic alone:
+Both ``ready`` outputs come from registers in every state. No input port
+reaches ``cur_ready`` or ``ref_ready`` within a cycle, so a frame-store
+controller may derive its ``valid``, ``first`` or data from either ``ready``
+in the same cycle.
 
-.. code-block:: text
+Field start. While the block waits for a field, it keeps two flags for each
+stream, set at each rising edge from what the stream offers then:
 
-   cur_ready = !cur_first || (ref_valid && ref_first)
-   ref_ready = !ref_first || (cur_valid && cur_first)
+.. list-table::
+   :header-rows: 1
 
-These paths run from port to port within one cycle, so they spend both
-3.3 ns port budgets at once. In sign-off run s8 of release 1.0, ``cur_first``
-to ``ref_ready`` (slack +0.425 ns) and ``ref_first`` to ``cur_ready``
-(+0.437 ns) were the second and third worst setup paths of the function
-mode. They also couple the two handshakes through the block. Each
-``ready`` depends on the ``first`` of its own stream and on the ``valid``
-and ``first`` of the other, so a frame-store controller that derives any of
-these four inputs from either ``ready`` in the same cycle closes a
-combinational loop at the chip. The controller must drive ``valid`` and
-``first`` of both streams from registers, or at least from logic that no
-``ready`` reaches.
+   * - Flag
+     - Set at an edge where the stream offers
+     - Effect in the next cycle
+   * - skip
+     - a word with ``first`` low that is not taken
+     - ``ready`` of that stream is high, so the word is taken and dropped
+   * - head
+     - a word with ``first`` high
+     - with the other stream's head flag also set, both ``ready`` outputs are
+       high and the field starts with both first words
 
-Release 1.1 keeps this decode. It is the planned first metal-only change on
-the 1.1 base, whose design and testbench case are still to be made. A plain
-register on the decode is not enough. A word with ``first`` low accepted
-just before the field start would leave ``ready`` high for one more cycle,
-so that word 0 of one stream could be accepted alone and dropped.
+A word with ``first`` low is thus dropped in the cycle after it was first
+offered, one every two cycles at most. A word with ``first`` high waits with
+``ready`` low until the other stream also offers its first word. In the cycle
+after the edge at which both first words are offered, both ``ready`` outputs
+are high, both words are taken together and the field starts. The flags are
+cleared by reset, while a BIST run holds the function, and during a field. The
+two streams therefore always start a field together, also after a reset or a
+BIST run in which one stream had gone further than the other.
+
+For example, let ``ref_`` offer its first word from edge 1 after a reset,
+while ``cur_`` still has two words of its old field. The block takes and drops
+those words at edges 2 and 4, ``cur_`` offers its first word at edge 5, and
+both first words are taken at edge 6.
+
+Note that release 1.1 decoded each ``ready`` while waiting in the same cycle
+from the other stream's ``valid`` and ``first``
+(``cur_ready = !cur_first || (ref_valid && ref_first)``, and ``ref_ready``
+likewise), and took both first words in the cycle in which both were
+offered, one cycle earlier than release 1.2. These paths ran from port to
+port within one cycle and spent both 3.3 ns port budgets at once. In
+sign-off run s10 of release 1.1, ``ref_first`` to ``cur_ready`` was the worst
+setup path of the function mode (+0.437 ns).
+They also coupled the two handshakes, so a frame-store controller that
+derived a ``valid`` or ``first`` from a ``ready`` in the same cycle closed a
+combinational loop at the chip, and a plain register on the decode would have
+let a first word be taken alone after a dropped word. Release 1.2 replaces
+the decode with the flags above.
 
 During a field, ``cur_ready`` is high whenever the current strip has a free
 slot, and ``ref_ready`` is high while the reference strip loads (before each
@@ -307,7 +332,7 @@ LSB first: ``tap_tdi`` enters the top bit of the selected register and
      - IDCODE
      - identification
      - 32
-     - ``0x24D45001``
+     - ``0x34D45001``
      - no effect
    * - ``0100``
      - BIST_RUN
@@ -338,7 +363,7 @@ LSB first: ``tap_tdi`` enters the top bit of the selected register and
      - Value
    * - ``[31:28]``
      - version
-     - ``0x2`` in release 1.1 (``0x1`` in release 1.0)
+     - ``0x3`` in release 1.2 (``0x2`` in release 1.1, ``0x1`` in release 1.0)
    * - ``[27:12]``
      - part number
      - ``0x4D45``
@@ -352,7 +377,8 @@ LSB first: ``tap_tdi`` enters the top bit of the selected register and
 Each of bits 31 to 1 comes from its own pair of tie cells, one high and one
 low, of which only one is connected. The version and the manufacturer code
 can therefore change by a metal-only change, without new base layers
-(floorplan document, section Spare cells).
+(floorplan document, section Spare cells). Release 1.2 sets the version to 3
+this way: bit 28 moves from the low cell of its pair to the high one.
 
 BIST run. The run level lives in ``tap_tck`` and is cleared in
 Test-Logic-Reset and by ``tap_trst_n``. The core sees it through a
@@ -466,4 +492,5 @@ Where requests meet
    * - Status read against a running BIST
      - The flags read may be partial; ``done`` tells whether they are final.
    * - ``cur_first`` against ``ref_first``
-     - A field starts only when both are offered together; see Field start.
+     - A field starts only in the cycle after both are offered, with both
+       first words taken together; see Field start.

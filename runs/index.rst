@@ -783,3 +783,4 @@ Records
 - `Release build and sign-off (f4, s8) <f4-release.rst>`__
 - `The kit's extra DRC rules (d1) <d1-extra-drc.rst>`__
 - `Revision 1.1 builds (q1 to q5, s9, f5, s10, d2) <q1-revision-1-1.rst>`__
+- `Stream handshakes of revision 1.2 on the testbench (r11b, r12b1 to r12b3) <r12-handshake-bench.rst>`__
