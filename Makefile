@@ -36,7 +36,7 @@ $(VIEWS_DIR)/scan_chains.json: $(VIEWS_CHAINS)
 PLACED_ODB = $(R)/3_place.odb
 include tools/equivalence.mk
 
-.PHONY: all cases cases-check model-test bench bench-long signoff-early place-checks place-checks-negative equivalence-negative \
+.PHONY: all cases cases-check model-test bench lock bench-long signoff-early place-checks place-checks-negative equivalence-negative \
   layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift scan-capture \
   scan-capture-negative input-faults ir-bist views-check views-check-negative integration-tables negative-checks \
   gds-inside gds-inside-negative spare-checks spare-checks-negative spare-use-negative idcode-ties-negative decap-capacitance \
@@ -59,6 +59,9 @@ model-test:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+
+lock:
+	signoff run $(CONFIG) --only lock,design --out $(BUILD)/signoff_lock
 
 # Full fields of the cases that the seven bench runs leave out for time
 LONG_CASES = vpan flat candidates_off zoom cut
@@ -349,7 +352,10 @@ negative-checks:
 
 # CI: each step runs, and the last line counts them
 
-CI_STEPS = model-test cases-check negative-checks bench place place-checks place-checks-negative \
+# Bench, coverage and mutants run on the patched copy of revision 1.2, the
+# design that ships; the lock check stays on the frozen 1.1 sources, whose
+# own bench runs in make signoff.
+CI_STEPS = model-test cases-check negative-checks lock rev12-bench place place-checks place-checks-negative \
   equivalence equivalence-negative signoff-early
 
 ci:
