@@ -44,7 +44,7 @@ $(TEXT_VIEWS_WORK_DIR)/bist.log: $(BIST_BENCH)
 $(VIEWS_DIR)/bist.txt: $(BIST_VIEW_LOG) scripts/write_bist_view.py $(addprefix $(VIEWS_SOURCE)/rtl/,me_mbist.sv me_tap.sv \
   me_idcode.sv motion_estimator.sv me_sram_512x64.sv me_sram_512x32.sv) doc/specification.rst
 	mkdir -p $(VIEWS_DIR)
-	python3 scripts/write_bist_view.py --log $(BIST_VIEW_LOG) --run "$(BIST_VIEW_RUN)" --rtl $(VIEWS_SOURCE)/rtl \
+	python3 scripts/write_bist_view.py --log $(BIST_VIEW_LOG) --run "$(BIST_VIEW_RUN)" --rtl $(patsubst $(CURDIR)/%,%,$(VIEWS_SOURCE))/rtl \
 	  --spec doc/specification.rst --out $@
 
 # The committed copies must be those that make writes from this build.
