@@ -380,7 +380,8 @@ checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-s
 SIGNOFF_FLAGS ?=
 
 # Both configurations run side by side, each in about 90 minutes and 10 GB,
-# and each prints its log when it ends.
+# and the own checks of 1.1 and then of 1.2 beside them. Each prints its log
+# when it ends.
 SIGNOFF_RUNS = $(DESIGN):$(CONFIG) $(DESIGN)_rev12:$(REV12_CONFIG)
 
 signoff: all
@@ -389,9 +390,11 @@ signoff: all
 	  name=$${run%%:*}; config=$${run#*:}; \
 	  ( signoff run $$config $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1; \
 	    status=$$?; cat $(BUILD)/signoff/$$name.log; exit $$status ) & pids="$$pids $$!"; \
-	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed -eq 0
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory rev12-checks
+	done; \
+	( $(MAKE) --no-print-directory checks && $(MAKE) --no-print-directory rev12-checks ) \
+	  > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	wait $$checks || failed=1; tail -40 $(BUILD)/signoff/checks.log; test $$failed -eq 0
 
 # Text views of the scan chains and the BIST, from the final layout
 include flow/text_views.mk

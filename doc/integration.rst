@@ -33,6 +33,27 @@ and the view LEF (less the pins' antenna figures) are those of release 1.0,
 so a chip laid out around 1.0 takes 1.1 in its place. Every shape of the
 block's GDS lies inside the die, the wells of the row-end cells included.
 
+Release 1.2 is a metal-only change on the base layers of release 1.1. Its
+GDS equals 1.1's shape for shape on every base layer that the block draws
+(Activ, GatPoly, Cont, pSD and NWell), every cell and filler stands where it
+stood, and the die, pins, supply pins and view LEF are unchanged. Wafers
+processed up to Cont for 1.1 take 1.2 with new masks for Metal1 to Metal5
+and Via1 to Via4 alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - 1.2 against 1.1
+   * - Activ, GatPoly, Cont, implants and wells
+     - unchanged
+   * - Metal1 to Metal5, Via1 to Via4
+     - new (44 nets routed again, and the Via1 landings on the rewired pins)
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+
+The IDCODE reads 0x34D45001 (version 3) in 1.2.
+
 Supply
 ------
 
