@@ -23,7 +23,10 @@ Clocks and resets
      - in
      - Core reset, active low, asynchronous at the pin. It is synchronized
        into ``clk`` and applied synchronously. Hold it low for at least 4
-       ``clk`` cycles.
+       ``clk`` cycles. The function leaves reset at the fourth ``clk`` edge
+       after ``rst_n`` rises (two synchronizer stages, then the core and
+       function reset registers), so the first edge at which a stream word
+       can be taken is the sixth.
    * - ``ring_clk``
      - in
      - Settings ring clock, 25 MHz (40 ns).

@@ -1,5 +1,5 @@
-Stream handshakes of revision 1.2 on the testbench (r11b, r11m, r12b1 to r12b4)
-================================================================================
+Stream handshakes of revision 1.2 on the testbench (r11b, r11m, r12b1 to r12b5)
+===============================================================================
 
 Revision 1.2 takes both stream ``ready`` outputs from registers. The RTL and
 testbench changes are the patches ``eco/rev12/rtl.patch``,
@@ -210,3 +210,141 @@ which wait for the netlists of the change. The lock check of the 1.2
 configuration has no limits item (``0 locked limits files of this name are
 not included`` appears only for the 1.1 name), so that the configuration
 includes the locked limits rests on its ``include`` line alone.
+
+Surviving mutants of the waiting flags (r12b5)
+-----------------------------------------------
+
+Four hand mutants of r12b4 survived. We looked at each again against the
+rules of the interface document and asked whether any stimulus that keeps
+the source rule can tell it from the design.
+
+The flags not cleared by reset can be caught. While the function is held,
+such flags follow the stream inputs with both ``ready`` low, so when both
+first words wait on the bus through the end of a reset, the head flags are
+already set in the first cycle after it and the field starts one cycle early.
+The handshake run now ends with such a reset: both sources restart at word 0
+from the sixth edge after ``rst_n`` falls, where the source rule is lifted,
+and keep their first words through the end of the reset. The function leaves
+reset at the fourth ``clk`` edge after ``rst_n`` rises (two synchronizer
+stages, then the core and function reset registers), the flags see both
+words at the fifth, and the field must start at the sixth. The run checks
+that both ``ready`` are low at the first five edges and that the field
+starts at the sixth. The check rests on that latency of four edges, which
+the interface document does not yet give: it states the lifted window after
+``rst_n`` falls, but not the edge at which the function leaves reset after it
+rises.
+
+The flags not cleared during a field cannot be caught at the ports. In the
+last cycle of a field both ``ready`` are low, because every word of the field
+has been taken before its last row was searched. Such flags load at that
+edge what the streams offer, with both ``ready`` low, which is exactly what
+the flags of the design load one edge later, in its first waiting cycle,
+whose ``ready`` are also low. The mutant is therefore the design with its
+field end one cycle earlier. The field end follows the end of the last
+searched row, which no port shows. The nearest port event is the last vector
+transfer, and the specification ties the field start to neither: the next
+field may even start before that vector is taken, when the output is
+stalled. On the workload run the mutant changed nothing at the ports but the
+second field start, at cycle 922,366 instead of 922,367, with every vector and
+model word and the figures unchanged. A check would need the specification
+to fix the field end against a port event, which it does not.
+
+The two terms of ``field_start`` are redundant:
+
+* ``cur_valid``. A head flag is set only from a first word offered at the
+  edge before, outside reset, in the waiting state. That word was not taken
+  at that edge: a skip flag then would mean that the stream's previous word,
+  with ``first`` low, was still on the bus, and both head flags then would
+  have started the field. By the source rule the word is still offered, so
+  ``cur_head_q`` outside reset and outside a field implies ``cur_valid``. The
+  rule holds wherever the flags can be set, because the window in which it is
+  lifted (from the sixth edge after ``rst_n`` falls, or 12 cycles after the
+  Update-DR of BIST) lies within the function reset, which clears the flags.
+  The same holds for ``ref_valid``. The mutant differs only for a source that
+  withdraws a first word, which breaks the rule and which the bench's own
+  check of its sources would report.
+* ``!rst``. Without it a field can start only in the first cycle of a
+  function reset, while the flags still hold what they loaded at the edge
+  before. The reset takes priority at every register that this start loads
+  with a reset (``in_field_q``, the strip counters, the hold valids, and the
+  fit's own state). The registers without a reset that it also loads (the
+  hold registers' line and slot fields, the fit's held settings and, in
+  BIST, the ring's active settings) are read only after the next real field
+  start has loaded them again. This holds for any stimulus.
+
+The new check, each mutant applied to a scratch copy of the patched RTL and
+the bench built as ``make bench-long`` builds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Bench r12b4
+     - Bench r12b5
+   * - Flags not cleared by reset (``if (in_field_q)``)
+     - survives
+     - caught (handshake)
+   * - Flags not cleared during a field (``if (rst)``)
+     - survives
+     - survives, not visible at the ports
+   * - ``cur_valid`` dropped from ``field_start``
+     - survives
+     - equivalent under the source rule
+   * - ``!rst`` dropped from ``field_start``
+     - survives
+     - equivalent
+
+.. code-block:: text
+
+   build/bench +test=handshake +case=flat +period_ns=8.333     (flags not cleared by reset)
+   ERROR at 512864000 ns, clk cycle 61539: cur_ready 1 ref_ready 1 at edge 5 after rst_n rose, with the flags still clear
+   ERROR at 512872000 ns, clk cycle 61540: field started at edge 5 after rst_n rose, expected 6
+   BENCH FAIL (2 errors)
+
+The unchanged patched RTL passes the same run (field start 6 edges after
+``rst_n`` rose), and so does the mutant of the flags during a field. r12b5
+ran the whole bench on the final patches:
+
+.. code-block:: text
+
+   make rev12-bench REV12_BENCH_FLAGS="-j 6"     (r12b5)
+   PASS  bench        13 of 13 items passed, 70 s
+           note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 76 s
+   PASS  mutants      2 of 2 items passed, 689 s
+   figures: bench_block_cycles=451 bench_fit_cycles=10765 bench_bist_cycles=5253
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r12b4
+     - r12b5
+   * - Processor time of the runs (s)
+     - 43
+     - 48
+   * - Processor time of the handshake run (s)
+     - 1
+     - 1.2
+   * - Lines, branches covered
+     - 99.11%, 97.44%
+     - 99.11%, 97.44%
+   * - Mutants caught, whole draw
+     - 29 of 30
+     - 29 of 30
+   * - Mutants caught, control draw
+     - 18 of 20, one more proved equivalent
+     - 18 of 20, one more proved equivalent
+
+The survivors of the draw are again 26, 90 and 101. The new step adds about
+16,000 simulated cycles to the handshake run. Most of the 5 s added to the
+runs' time is in the long runs (the held, stress and workload runs took 10.2,
+10.6 and 20.3 s), while the machine's load was about 6, so we take it as
+load and not as the new step. The runs stay over the 40 s of the note, as
+they were at r12b4.
+
+Not checked: the mutants of ``field_start`` were not run again on the new
+bench, because the new step does not bear on them, and the four-edge
+latency of the reset release should be stated in the interface document,
+beside the lifted window of the source rule, so that the check rests on the
+specification and not on the RTL alone.

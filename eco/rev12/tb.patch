@@ -250,25 +250,36 @@
      end else if ((cur_fire && cur_first) || (ref_fire && ref_first)) begin
        fail($sformatf("first word taken on %s alone", cur_fire && cur_first ? "cur_" : "ref_"));
      end
-@@ -868,7 +993,7 @@
+@@ -867,8 +992,11 @@
+     status = value[15:0];
    endtask
  
-   // The sources restart in the cycle in which rst_n rises
+-  // The sources restart in the cycle in which rst_n rises
 -  task automatic core_reset_alone(int leftover);
-+  task automatic core_reset_alone(int leftover, int ref_leftover = 0, int cur_idle = 0, int ref_idle = 0);
++  // The sources restart in the cycle in which rst_n rises, or with early set
++  // as soon as the source rule is lifted, so that their words wait on the
++  // bus through the end of the reset
++  task automatic core_reset_alone(int leftover, int ref_leftover = 0, int cur_idle = 0, int ref_idle = 0,
++                                  bit early = 1'b0);
      longint fall;
      @(posedge clk);
      #1;
-@@ -885,7 +1010,7 @@
+@@ -880,12 +1008,13 @@
+     while (cycle < fall + 6) @(posedge clk);
+     #1;
+     function_restart();
++    if (early) source_restart(leftover, ref_leftover, cur_idle, ref_idle);
+     while (cycle < fall + 16) @(posedge clk);
+     #1;
      rst_n = 1'b1;
      quiet_to = cycle;
      settings_next = ring_held_word;
 -    source_restart(leftover);
-+    source_restart(leftover, ref_leftover, cur_idle, ref_idle);
++    if (!early) source_restart(leftover, ref_leftover, cur_idle, ref_idle);
      note($sformatf("core reset alone from cycle %0d to %0d", fall, cycle));
    endtask
  
-@@ -905,15 +1030,18 @@
+@@ -905,15 +1034,18 @@
      while (models_done < count) @(posedge clk);
    endtask
  
@@ -290,7 +301,7 @@
    task automatic start_sources(int fields);
      source_last_field = fields - 1;
      source_start(0, 0, 0);
-@@ -1084,6 +1212,7 @@
+@@ -1084,6 +1216,7 @@
      while (cycle < start + 12) @(posedge clk);
      #1;
      function_restart();
@@ -298,7 +309,7 @@
      status = '0;
      while (status[0] !== 1'b1 && cycle < start + 20000) bist_status(status);
      if (status[0] !== 1'b1) begin
-@@ -1190,14 +1319,16 @@
+@@ -1190,14 +1323,16 @@
      // Third update, with field 0 starting on the sixth clk edge after its
      // ring_clk edge. Two synchronizer stages and the four cycles of the update
      // rule put the earliest copy on that same edge, which keeps the older
@@ -319,7 +330,7 @@
        fail("third ring update too close to a clk edge to time field 0 against it");
      start_sources(2);
      wait_field_start(1, ring_update_cycle + 8, "the third ring update");
-@@ -1222,6 +1353,53 @@
+@@ -1222,6 +1357,74 @@
      wait_models(2);
    endtask
  
@@ -335,6 +346,7 @@
 +
 +  task automatic run_handshake();
 +    int restarts;
++    longint rise;
 +    set_watchdog(400000);
 +    glitch = 1'b1;
 +    program_case_settings();
@@ -368,12 +380,32 @@
 +    if (fields_started != restarts) fail("field started while cur_ still had words to drop");
 +    core_reset_alone(0, 12, 5, 0);
 +    handshake_start("reset while waiting, then ref_ 12 words behind", 30);
++
++    // Both first words wait on the bus through the end of a reset. The
++    // function leaves reset at the fourth edge after rst_n rises (two
++    // synchronizer stages, then the core and function reset registers). The
++    // flags start clear there, see both words at the fifth edge, and the
++    // field starts at the sixth, so both readys stay low through the fifth.
++    core_reset_alone(0, 0, 0, 0, 1'b1);
++    rise = cycle;
++    restarts = fields_started;
++    while (cycle < rise + 5) begin
++      if (cur_ready !== 1'b0 || ref_ready !== 1'b0)
++        fail($sformatf("cur_ready %b ref_ready %b at edge %0d after rst_n rose, with the flags still clear",
++                       cur_ready, ref_ready, cycle + 1 - rise));
++      @(posedge clk);
++      #1;
++    end
++    wait_field_start(restarts + 1, rise + 400, "both first words held through the end of a reset");
++    if (field_start_cycle != rise + 6)
++      fail($sformatf("field started at edge %0d after rst_n rose, expected 6", field_start_cycle - rise));
++    wait_vectors(10);
 +  endtask
 +
    // A core reset takes the word that the ring holds, here fit_passes 0 written after a ring reset
    task automatic run_held();
      logic [31:0] status;
-@@ -1274,6 +1452,7 @@
+@@ -1274,6 +1477,7 @@
          else run_fields(fields, blocks);
        end
        "resets": run_resets();
@@ -426,7 +458,7 @@
  * that ``cur_ready``, ``ref_ready``, ``vec_valid`` and ``mdl_valid`` are low
    while a reset or a BIST run holds the function;
  * ``pt_out`` against ``pt_in`` of exactly two cycles before, in every run, with
-@@ -100,14 +122,28 @@
+@@ -100,14 +122,32 @@
       - Motion of +6 lines found by refining a candidate at +2, block rows 0
         to 7
       - 2 s
@@ -446,8 +478,12 @@
 +       behind (loop mode 2), each stream idle for 7 cycles with ``first``
 +       high and ``valid`` low while the other offers its first word, and
 +       ``rst_n`` alone while ``cur_`` is dropping words and ``ref_`` holds its
-+       first word;
-+       10 vectors after each start, 30 after the last
++       first word; last, ``rst_n`` alone with both first words offered from
++       the sixth edge after it falls, where both ``ready`` must stay low
++       through the fifth edge after it rises and the field must start at the
++       sixth (the function leaves reset at the fourth, and the flags then
++       see both words at the fifth);
++       10 vectors after each start, 30 after the sixth
 +     - 1 s
 +
 +The times are Verilator 5.046 processor times on the RTL on a shared machine.
@@ -463,7 +499,7 @@
  
  Other plusargs: ``+fields=N`` limits a run to the first N fields of its case,
  ``+seed=N`` changes the random stalls and bus data, ``+max_cycles=N`` replaces
-@@ -115,7 +151,7 @@
+@@ -115,7 +155,7 @@
  Any case runs with ``+test=case``, for example the 3-field ``pan`` workload
  (22 s). ``+test=case +case=candidates_off +blocks=300`` (8 s) is the only run
  in which ``global_en`` and ``temporal_en`` are 0 where they matter. It is left
@@ -472,7 +508,7 @@
  
  SRAM models
  -----------
-@@ -206,8 +242,13 @@
+@@ -206,8 +246,14 @@
    20 cycles and lands in place.
  * After a reset or a BIST run the sources start again at field 0 of the same
    case, so the expected words are those of the case's field 0. After
@@ -482,7 +518,8 @@
 +  stream 20 to 40 in the resets, BIST and held runs, either stream up to 200
 +  in the handshake run), which the block must drop while it waits.
 +* The sources withdraw or change an offered word only while the function is
-+  held: in the cycle in which ``rst_n`` rises, and 12 cycles after the
++  held: in the cycle in which ``rst_n`` rises (in the last step of the
++  handshake run, at the sixth edge after it falls), and 12 cycles after the
 +  Update-DR that starts BIST. Sources that are stopped before a BIST run keep their last
 +  word on the bus until it is taken or the run holds the function.
  * ``ready`` and ``valid`` must be low from the sixth ``clk`` edge after
