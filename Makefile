@@ -380,8 +380,8 @@ checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-s
 SIGNOFF_FLAGS ?=
 
 # Both configurations run side by side, each in about 90 minutes and 10 GB,
-# and the own checks of 1.1 and then of 1.2 beside them. Each prints its log
-# when it ends.
+# and the own checks of 1.1 and then of 1.2 beside them, the second set also
+# when the first fails. Each prints its log when it ends.
 SIGNOFF_RUNS = $(DESIGN):$(CONFIG) $(DESIGN)_rev12:$(REV12_CONFIG)
 
 signoff: all
@@ -391,7 +391,8 @@ signoff: all
 	  ( signoff run $$config $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1; \
 	    status=$$?; cat $(BUILD)/signoff/$$name.log; exit $$status ) & pids="$$pids $$!"; \
 	done; \
-	( $(MAKE) --no-print-directory checks && $(MAKE) --no-print-directory rev12-checks ) \
+	( $(MAKE) --no-print-directory checks; first=$$?; $(MAKE) --no-print-directory rev12-checks; \
+	  second=$$?; echo "own checks: 1.1 exit $$first, 1.2 exit $$second"; test $$first -eq 0 -a $$second -eq 0 ) \
 	  > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	wait $$checks || failed=1; tail -40 $(BUILD)/signoff/checks.log; test $$failed -eq 0

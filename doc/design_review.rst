@@ -385,3 +385,61 @@ says that the metal-only revision that follows must cover it.
      - A metal-only change mends antennas by a jump to a higher layer.
      - The floorplan document, section Metal-only changes; the antenna check
        of the metal-only revision that follows.
+   * - X1
+     - The plan kept the grid's layers in the frozen table of revision 1.2,
+       but the frozen comparison reads signal and supply wires alike, and
+       the grid has Metal1 rails, via stacks with pads on Metal2 to Metal5,
+       and Metal5 straps. Moving bit 28's wire, or cutting a spare input
+       from its tie net, would fail Via1 and Metal2, and every rerouted net
+       with a Metal5 segment would fail Metal5.
+     - high
+     - The frozen table keeps only TopVia1 and TopMetal1, which carry no
+       signal; an own check holds the supply wiring on Metal1 to Metal5 to
+       the 1.1 database.
+     - The frozen check of the 1.2 sign-off run; ``make rev12-supply`` (VDD
+       and VSS equal on nine layers) and its negative copy with one Metal5
+       strap removed (runs/m1).
+   * - X2
+     - The change starts from the 1.1 database as make rebuilds it. After a
+       tool or kit update one cell or filler could be legalized elsewhere,
+       and every comparison of the change would still pass against that
+       rebuild, while the new metal masks no longer fit the 1.1 wafers.
+     - high
+     - A committed digest of release build f5 (every cell and filler with
+       its place and orientation, and each base layer of its GDS); the
+       change refuses a start that differs. After review finding Y2 it also
+       holds TopVia1, TopMetal1, the supply wiring and every signal net.
+     - ``make rev12-digest`` on the start of the change, which the change
+       waits for, and its negative copies with one filler moved one site,
+       one wire of an untouched net moved one track and one TopVia1 cut
+       moved.
+   * - X3
+     - The 150 um reach counts only clusters with no cell in use, so any
+       change that takes the four clusters nearest the intake leaves cells
+       about 220 to 350 um from a free cluster, and ``make signoff`` could
+       not pass on 1.2.
+     - high
+     - The 150 um reach stays a check of the 1.1 base. On the changed layout
+       the check reports, kind by kind, the distance to the nearest unused
+       spare of that kind, against a bar of 356 um derived in the floorplan
+       document.
+     - ``make spare-checks`` on 1.1; ``make rev12-spares`` on 1.2 (farthest
+       cell 319.7 um from a free flop, 187.7 um from a free NOR2) and its
+       negative at a bar of 150 um.
+   * - X4
+     - Only the clock leaves were built with room for a new sink, and some
+       ``scan_en`` nets already drive eight pins, the fanout limit.
+     - medium
+     - ``SCE`` and the reset come from nets with fewer than eight loads, or a
+       cluster's buffer takes over a load; the spare check reports the
+       nearest such nets for every unused spare flop.
+     - The electrical check of the 1.2 sign-off run; the change takes
+       ``scan_en`` nets of six loads or fewer and a reset net of one load;
+       ``make rev12-spares`` lists the nets with room.
+   * - X5
+     - The bench, coverage and mutants on both the frozen and the patched
+       RTL would take CI to about 20 minutes or more.
+     - low
+     - CI runs bench, coverage and mutants on the patched copy and the lock
+       check on the frozen sources.
+     - The CI run from a fresh clone with an empty ``HOME`` (runs/m1).

@@ -52,7 +52,9 @@ and Via1 to Via4 alone:
    * - TopVia1, TopMetal1, TopVia2, TopMetal2
      - unchanged
 
-The IDCODE reads 0x34D45001 (version 3) in 1.2.
+The IDCODE reads 0x34D45001 (version 3) in 1.2. The chip's own metal fill
+over the block, on Metal1 to Metal5, must be drawn again for 1.2 and the
+chip's DRC run over it, because the block's wiring on those layers changed.
 
 Supply
 ------
@@ -96,8 +98,9 @@ crossings between the three clocks, or the internal hold margins.
 
 Both ``ready`` outputs of the luma streams come from registers in every
 state, so no input port reaches them within a cycle, and the frame-store
-controller may derive ``valid``, ``first`` or data of either stream from
-either ``ready`` in the same cycle. In return, it must keep to the source
+controller may derive ``valid``, ``first`` or data of one stream from the
+other stream's ``ready`` in the same cycle. A stream's ``valid`` must never
+wait for its own ``ready``. In return, the controller must keep to the source
 rule on both streams: once ``valid`` is high, the word and ``first`` stay
 until the word is taken. While the block waits for a field, it drops words
 with ``first`` low at one every two cycles and takes both first words in the

@@ -79,14 +79,20 @@ Source rule. On both input streams, once ``valid`` is high, the word and
 ``first`` must stay unchanged until the word is taken. The block relies on it
 while it waits for a field, because it decides to take a word one cycle after
 it has seen it. Only a reset or a BIST run lifts the rule, while the function
-is held: from the sixth ``clk`` edge after ``rst_n`` falls until it rises, and
-from 12 cycles after the Update-DR that starts BIST until the run ends, a
-source may withdraw or change its word.
+is held. From the sixth ``clk`` edge after ``rst_n`` falls until it rises, a
+source may withdraw or change its word. A BIST run ends on its own, unseen
+by the sources, so it lifts the rule only for the word that a source had on
+the bus when the run started, which the source may withdraw from 12 ``clk``
+cycles after the Update-DR that starts BIST. A word offered after that must
+be held until it is taken, as in function.
 
 Both ``ready`` outputs come from registers in every state. No input port
 reaches ``cur_ready`` or ``ref_ready`` within a cycle, so a frame-store
-controller may derive its ``valid``, ``first`` or data from either ``ready``
-in the same cycle.
+controller may derive the ``valid``, ``first`` or data of one stream from the
+other stream's ``ready`` in the same cycle. A stream's ``valid`` must never
+wait for its own ``ready``: while the block waits for a field, ``ready``
+rises only after a word has been offered, so such a source would never
+start a field.
 
 Field start. While the block waits for a field, it keeps two flags for each
 stream, set at each rising edge from what the stream offers then:
@@ -125,8 +131,9 @@ from the other stream's ``valid`` and ``first``
 likewise), and took both first words in the cycle in which both were
 offered, one cycle earlier than release 1.2. These paths ran from port to
 port within one cycle and spent both 3.3 ns port budgets at once. In
-sign-off run s10 of release 1.1, ``ref_first`` to ``cur_ready`` was the worst
-setup path of the function mode (+0.437 ns).
+sign-off run s10 of release 1.1, ``ref_valid`` to ``cur_ready`` was the worst
+setup path of the function mode (+0.437 ns), and ``cur_first`` to
+``ref_ready`` the next (+0.447 ns).
 They also coupled the two handshakes, so a frame-store controller that
 derived a ``valid`` or ``first`` from a ``ready`` in the same cycle closed a
 combinational loop at the chip, and a plain register on the decode would have

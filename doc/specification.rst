@@ -166,9 +166,8 @@ Field sequence
 The first words of the next field are accepted once the last block row of the
 field has been searched, so the strips load during the fit. Both ``ready``
 outputs come from registers, so a field starts in the cycle after the block
-has seen both first words: when they are already waiting, two cycles after
-the last row's end. In release 1.1 the ``ready`` outputs were decoded from
-the stream inputs and a field started one cycle earlier. The extra cycle
+has seen both first words. In release 1.1 the ``ready`` outputs were decoded
+from the stream inputs and a field started one cycle earlier. The extra cycle
 lies outside ``block_cycles`` and ``fit_cycles`` (see Throughput), which are
 counted between a field's vector and model transfers.
 

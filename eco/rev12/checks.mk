@@ -5,13 +5,14 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 REV12_CHECK_DIR = $(REV12_BUILD)/checks
 REV12_NEGATIVE = $(REV12_CHECK_DIR)/negative
 
-REV12_CHANGE_CHECKS = rev12-digest rev12-digest-negative rev12-gds-layers rev12-gds-layers-negative rev12-supply \
-  rev12-supply-negative rev12-ready-paths rev12-ready-paths-negative rev12-idcode rev12-idcode-negative rev12-spares \
-  rev12-spares-negative
+REV12_CHANGE_CHECKS = rev12-digest rev12-digest-negative rev12-digest-routing-negative rev12-digest-reused-negative \
+  rev12-gds-layers rev12-gds-layers-negative rev12-supply rev12-supply-negative rev12-ready-paths \
+  rev12-ready-paths-negative rev12-idcode rev12-idcode-negative rev12-spares rev12-spares-negative
 
 .PHONY: rev12-digest-release $(REV12_CHANGE_CHECKS)
 
-# Start of the change: placement and base layers of release build f5
+# Start of the change: placement, routing, base layers and the reused
+# TopVia1 and TopMetal1 of release build f5
 BASE_DIGEST = eco/rev12/base_digest_release_1_1.json
 DIGEST = $(KLAYOUT_PYTHON) scripts/write_base_digest.py --layer-table $(KLAYOUT_LAYERS)
 
@@ -47,6 +48,44 @@ rev12-digest-negative: $(E)/6_final.def $(E)/6_final.gds
 	grep -qF "fillers: 205874 here, 205874 in the reference, placement differs" $(NEGATIVE_DIGEST)/check.log
 	grep -qF "components: 1 placement rows and 1 of 256 name groups differ" $(NEGATIVE_DIGEST)/check.log
 	grep -qF "$$(cat $(NEGATIVE_DIGEST)/moved.txt) (sg13g2_fill_" $(NEGATIVE_DIGEST)/check.log
+
+# It must also fail on a copy of the start DEF with the Metal3 wire of
+# net9313, which the change leaves alone, moved one track north, and name
+# that net.
+NEGATIVE_DIGEST_ROUTING = $(REV12_NEGATIVE)/digest_routing
+MOVED_NET = net9313
+
+rev12-digest-routing-negative: $(E)/6_final.def $(E)/6_final.gds
+	mkdir -p $(NEGATIVE_DIGEST_ROUTING)
+	awk '$$1 == "NETS" {nets = 1} nets && $$1 == "-" {net = $$2} \
+	  !done && net == "$(MOVED_NET)" && $$1 == "NEW" && $$2 == "Metal3" && match($$0, /\( [0-9]+ [0-9]+ \)/) { \
+	    split(substr($$0, RSTART, RLENGTH), point, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "( " point[2] " " (point[3] + 420) " )" substr($$0, RSTART + RLENGTH); \
+	    done = 1 } { print }' \
+	  $(E)/6_final.def > $(NEGATIVE_DIGEST_ROUTING)/6_final.def
+	! $(DIGEST) $(NEGATIVE_DIGEST_ROUTING)/6_final.def $(E)/6_final.gds --check $(BASE_DIGEST) \
+	  > $(NEGATIVE_DIGEST_ROUTING)/check.log
+	grep -e "error:" -e "write_base_digest:" $(NEGATIVE_DIGEST_ROUTING)/check.log
+	grep -qF "error: signal nets: pins as in the reference, wiring differs" $(NEGATIVE_DIGEST_ROUTING)/check.log
+	grep -qx "  error: signal nets that differ: at least 1; 1 net here lies in a .*: $(MOVED_NET)" \
+	  $(NEGATIVE_DIGEST_ROUTING)/check.log
+	test $$(grep -c "error:" $(NEGATIVE_DIGEST_ROUTING)/check.log) -eq 2
+
+# And on a copy of the start GDS with one TopVia1 cut of the grid via
+# nearest the middle of the die moved 0.42 um east, which leaves TopMetal1
+# as it was.
+NEGATIVE_DIGEST_REUSED = $(REV12_NEGATIVE)/digest_reused
+
+rev12-digest-reused-negative: $(E)/6_final.def $(E)/6_final.gds
+	mkdir -p $(NEGATIVE_DIGEST_REUSED)
+	$(KLAYOUT_PYTHON) scripts/make_gds_moved_copy.py $(E)/6_final.gds $(NEGATIVE_DIGEST_REUSED)/6_final.gds \
+	  --layer 125/0 --dx 0.42
+	! $(DIGEST) $(E)/6_final.def $(NEGATIVE_DIGEST_REUSED)/6_final.gds --check $(BASE_DIGEST) \
+	  > $(NEGATIVE_DIGEST_REUSED)/check.log
+	grep -e "error:" -e "write_base_digest:" $(NEGATIVE_DIGEST_REUSED)/check.log
+	grep -qF "error: GDS layer 125/0 TopVia1.drawing: 168150 shapes here, 168150 in the reference, shapes differ" \
+	  $(NEGATIVE_DIGEST_REUSED)/check.log
+	test $$(grep -c "error:" $(NEGATIVE_DIGEST_REUSED)/check.log) -eq 1
 
 # Base layers of the changed GDS against 1.1, and the mask layers that changed
 GDS_LAYERS = $(KLAYOUT_PYTHON) scripts/compare_gds_layers.py --layer-table $(KLAYOUT_LAYERS)
@@ -136,3 +175,48 @@ rev12-spares-negative: $(REV12)/6_final.def
 	grep -e "error:" -e "check_spares:" $(NEGATIVE_REV12_SPARES)/check.log
 	grep -qE "error: flop: [0-9]+ standard cells farther than 150 um from an unused spare flop" \
 	  $(NEGATIVE_REV12_SPARES)/check.log
+
+# The nets rerouted are exactly those that the change rewires: the nets whose
+# pins changed, whose wiring changed and that the tables imply are one set.
+REROUTED = python3 eco/rev12/check_rerouted.py
+
+rev12-rerouted: $(E)/6_final.def $(REV12)/6_final.def
+	$(REROUTED) $(E)/6_final.def $(REV12)/6_final.def
+
+# The same check must fail on a copy with a jog added to the wire of net9313,
+# which the change leaves alone.
+NEGATIVE_REROUTED = $(REV12_NEGATIVE)/rerouted
+
+rev12-rerouted-negative: $(E)/6_final.def $(REV12)/6_final.def
+	mkdir -p $(NEGATIVE_REROUTED)
+	sed -e '/^    - net9313 /,/;/s/^\( *NEW Metal3 ( \)\([0-9]*\) \([0-9]*\) )/\1\2 \3 ) ( * 1050000 )/' \
+	  $(REV12)/6_final.def > $(NEGATIVE_REROUTED)/6_final.def
+	! $(REROUTED) $(E)/6_final.def $(NEGATIVE_REROUTED)/6_final.def > $(NEGATIVE_REROUTED)/check.log
+	cat $(NEGATIVE_REROUTED)/check.log
+	grep -qF "error: wiring changed without a pin change: 1, such as net9313" $(NEGATIVE_REROUTED)/check.log
+
+REV12_CHANGE_CHECKS += rev12-rerouted rev12-rerouted-negative
+.PHONY: rev12-rerouted rev12-rerouted-negative
+
+# The lock check ties a configuration to the locked limits of its own name,
+# and none is locked for motion_estimator_rev12, so this check holds the
+# configuration to the include of the locked limits of motion_estimator.
+LOCKED_LIMITS = signoff/$(DESIGN).limits.toml
+CONFIG_LIMITS = python3 eco/rev12/check_config_limits.py --limits $(LOCKED_LIMITS)
+
+rev12-config-limits:
+	$(CONFIG_LIMITS) $(REV12_CONFIG)
+
+# The same check must fail on a copy that includes a copy of the limits.
+NEGATIVE_CONFIG = $(REV12_NEGATIVE)/config
+
+rev12-config-limits-negative:
+	mkdir -p $(NEGATIVE_CONFIG)
+	cp $(LOCKED_LIMITS) $(NEGATIVE_CONFIG)/limits.toml
+	sed -e 's|^include = .*|include = "$(NEGATIVE_CONFIG)/limits.toml"|' $(REV12_CONFIG) > $(NEGATIVE_CONFIG)/rev12.toml
+	! $(CONFIG_LIMITS) $(NEGATIVE_CONFIG)/rev12.toml > $(NEGATIVE_CONFIG)/check.log
+	cat $(NEGATIVE_CONFIG)/check.log
+	grep -qF "does not include $(LOCKED_LIMITS)" $(NEGATIVE_CONFIG)/check.log
+
+REV12_CHANGE_CHECKS += rev12-config-limits rev12-config-limits-negative
+.PHONY: rev12-config-limits rev12-config-limits-negative

@@ -1,0 +1,171 @@
+Revision 1.2 change (m1, m2, s11, s12)
+======================================
+
+Revision 1.2 is the first metal-only change on the layout of release 1.1.
+It takes both stream ``ready`` outputs from four new flags in the intake and
+sets the IDCODE version to 3. The change is ``eco/rev12/change.tcl`` on the
+routed 1.1 database of build q5, whose final DEF equals that of release
+build f5 byte for byte and whose start passes the digest of f5
+(``make rev12-digest``: 15 macros, 50,935 cells, 205,874 fillers, five base
+layers, TopVia1 and TopMetal1, the supply wiring and the pins and wiring of
+all 50,390 signal nets as recorded; the last three parts were added after
+review finding Y2).
+
+m1 and m2: the change
+---------------------
+
+Build m1 ran the change by hand on q5, m2 ran it again through ``make
+rev12-layout``. Both routed in about a minute at 8 threads. Every signal net
+of 1.1 whose pins do not change was held while the router ran, so only the
+nets of the table are routed again::
+
+    [INFO FLW-0128] 62 connections and 4 chain links changed, 44 nets to route, 49911 nets held.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+A comparison of the DEF files of q5 and m2 finds every component and both
+supply nets the same, and 44 nets new or changed, exactly those of the
+table: 15 new nets, four chain links, and 25 nets of 1.1 that gain or lose a
+pin. No hold miss and no antenna fault needed a mend, so no delay cell and
+no buffer of the clusters is in use. The GDS comparison (``make
+rev12-gds-layers``) finds the base layers equal shape for shape and lists
+Metal1 to Metal5 and Via1 to Via4 as changed. Metal1 changes with the
+landing of every new or removed Via1 on a cell pin.
+
+The spares and ties taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Taken
+   * - Spare cells
+     - 15 in clusters 054, 055, 072 and 073 (four flops, four NAND2, six
+       NOR2, one inverter); the floorplan document lists them
+   * - 1.1 gates rewired
+     - ``_31167_``, ``_31168_``, ``_31195_``, ``remap18695``,
+       ``remap18706``, and ``rebuffer17087``, whose input moves from
+       ``ref_first`` to ``cur_skip_q`` so that it gives the complement the
+       cur decode needs; no gate was left without use
+   * - Tie cells
+     - the high cell of IDCODE bit 28 (its gate ``_59838_`` leaves the low
+       cell); the functional tie-high nets ``net6869``, ``net5444`` and
+       ``net5373`` give ``RESET_B`` of the new flops
+   * - Clock leaves
+     - ``clknet_leaf_381_clk``, ``390``, ``370`` and ``385``, each from
+       seven sinks to eight
+   * - Scan enable
+     - ``net10729``, ``net9945``, ``net9751`` (six loads to seven) and
+       ``net10693`` (two to three)
+   * - Chains
+     - chains 2 and 3 grow from 416 to 418 flops; longest hop 121.3 um as
+       before
+
+t1: the change held to Metal2 to Metal4
+---------------------------------------
+
+The review (finding Y4) asked whether the 44 nets could be routed below
+Metal5, so that Metal5 and Via4 keep their 1.1 masks. Try t1 ran the change
+with ``set_net_routing -layers Metal2-Metal4`` on the 44 nets. It routed with
+no violation and the same timing (setup +0.55 ns slow, hold +0.10 ns fast on
+the change's own extraction), and drew no new shape above Metal4. Metal5 and
+Via4 still changed, with 11 and 6 shapes removed: nets that lose pins
+(``ref_valid`` and ``cur_valid`` after the wrapper multiplexers among them)
+had Metal5 segments in 1.1, and their wires are routed anew. Nine masks change
+either way, so the change keeps the router's free choice of layers. Keeping
+Metal5 would need the 1.1 wiring of those nets kept in part, which the change
+does not do.
+
+s11 and s12: sign-off of m1 before the patched bench
+----------------------------------------------------
+
+Run s11 took the logic checks alone on m1, against a patched copy of the
+RTL written by hand with the same change as ``eco/rev12/rtl.patch`` and
+synthesized as the reference::
+
+    PASS  structure    7 of 7 items passed, 35 s
+    PASS  equiv        6 of 6 items passed, 47 s
+    PASS  rtl          7 of 7 items passed, 616 s
+            note: not a full proof: 165 of 23953 compare points rest on 20000 random cycles
+
+The four spare flops match the RTL's ``cur_head_q``, ``cur_skip_q``,
+``ref_head_q`` and ``ref_skip_q`` although their names differ. Run s12 took
+every layout, timing, deck and logic check but the function group, on the
+same layout (the DEF that its frozen check read equals m2's in every
+component and net)::
+
+    PASS  frozen       6 of 6 items passed, 603 s
+    PASS  slack        84 of 84 items passed, 353 s
+    PASS  electrical   37 of 37 items passed, 334 s
+    PASS  lvs          11 of 11 items passed, 2233 s
+    PASS  drc          3 of 3 items passed, 2489 s
+    figures: ... setup_slack_ns=0.52931 hold_slack_ns=0.084391
+    cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=44
+
+Its power and IR checks failed because the hand-written copy still had the
+1.1 bench, whose workload run expects a field to start one cycle earlier
+(``field 0 started 7 clk edges after the third ring update, planned 6``);
+the patched bench moves its sources by that cycle. Its goals failed only on
+the bench figures, which the run left out.
+
+Timing before and after
+-----------------------
+
+The worst setup paths of mode func at the slow corner, from the sign-off
+reports of release run s10 and of s12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.1 (s10)
+     - 1.2 (s12)
+   * - ``ref_valid`` to ``cur_ready``
+     - +0.437 ns, the worst of 1.1
+     - no such path
+   * - ``cur_first`` to ``ref_ready``
+     - +0.447 ns
+     - no such path
+   * - ``u_fit.row_y[0]`` to ``u_fit.predict_y[28]``
+     - +0.529 ns
+     - +0.529 ns, now the worst
+   * - ``u_cur_strip.din_q[60]`` to ``scan_out[0]``
+     - +0.562 ns
+     - +0.562 ns
+   * - Setup, func and bist, slow / typical / fast
+     - +0.437 / +0.835 / +1.062 ns
+     - +0.529 / +1.874 / +2.557 ns
+   * - Hold, every mode, slow / typical / fast
+     - +0.292 / +0.161 / +0.084 ns
+     - +0.292 / +0.161 / +0.084 ns
+
+A timing session on s12's own parasitics (mode func) gave the paths of the
+change itself. At the slow corner the worst path to a ``ready`` output has
++1.69 ns (``ref_ready``) and +2.10 ns (``cur_ready``) against the 3.3 ns
+budget, and every path into a new flop has at least +3.15 ns. At the fast
+corner the new flops' hold slack is at least +0.16 ns on ``D`` and +0.19 ns
+on ``SCD``, and the chain inputs after them +0.21 ns. The own check
+``rev12-ready-paths`` finds no path from any of the 298 inputs to either
+``ready`` on m2, and on the 1.1 netlist it reports a path of 0.719 ns from
+``ref_first`` to ``cur_ready``.
+
+CI
+--
+
+``.ci/run`` from a fresh clone of commit ``1591f69`` with an empty ``HOME``
+passed 11 of 11 steps in 591 s, beside ``make views`` and a bench run of
+another check. The lock check ran on the frozen 1.1 sources, and bench,
+coverage and mutants on the patched copy::
+
+    PASS  bench        13 of 13 items passed, 39 s
+    PASS  coverage     3 of 3 items passed, 52 s
+    PASS  mutants      2 of 2 items passed, 312 s
+    ci: 11 passed, 0 failed
+
+Not checked here
+----------------
+
+The function group (bench, gate simulation, coverage, mutants) and the
+power and IR checks ran only in the release run below, with the patched
+bench.
