@@ -47,6 +47,13 @@ max = 0
 figure = "nets_rerouted"
 max = 44
 
+# The waiting-state flags left set through a reset: the bench's reset with
+# both first words held must see ready rise one edge early.
+[[fault]]
+name = "flags_kept_in_reset"
+build = "sed -i 's/if (rst || in_field_q) begin/if (in_field_q) begin/' build/rev12/src/rtl/me_intake.sv"
+fails = "bench"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/sram_models/me_sram_1p_bist.sv", "tb/sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
