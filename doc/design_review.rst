@@ -11,9 +11,11 @@ specification and the change alone, and gave U1 to U13. The plan of
 revision 1.1 (edge rows, spare cells, IDCODE tie pairs) was reviewed before
 the change and gave V1 to V5, and the change itself was reviewed by a
 reviewer who had no part in it, from the requirements, the specification and
-the change, and gave W1 to W9. Each row names the test or run that covers it,
-and every one of them has run on the present design, except where the row
-says that the metal-only revision that follows must cover it.
+the change, and gave W1 to W9. The plan of revision 1.2, the first metal-only
+change, was reviewed before the change and gave X1 to X5, and the change was
+reviewed by a reviewer who had no part in it, from the requirements, the
+specification and the change, and gave Y1 to Y9. Each row names the test or
+run that covers it, and every one of them has run on the present design.
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +298,10 @@ says that the metal-only revision that follows must cover it.
        in ``me_idcode``.
      - ``make spare-checks`` (``check_idcode_ties``: 31 pairs, the value
        rebuilt from the layout is 0x24D45001) and its negative; gatesim in
-       sign-off reads the IDCODE through the TAP on the final netlist. The
-       metal-only revision that follows must change a field by metal alone.
+       sign-off reads the IDCODE through the TAP on the final netlist.
+       Revision 1.2 changed the version field by metal alone (bit 28 moved
+       to the high cell of its pair): ``make rev12-idcode`` rebuilds
+       0x34D45001 from its layout, and gatesim reads it through the TAP.
    * - V3
      - A regular grid over the bands and channels leaves the gaps between the
        row 1 macros and the row 4 opening up to about 240 um from a cluster,
@@ -317,7 +321,9 @@ says that the metal-only revision that follows must cover it.
        via change to flip a bit.
      - low
      - None; a metal-only change may change vias.
-     - The metal-only revision that follows (not yet run).
+     - Revision 1.2: bit 28's Via1 and wire moved to the high cell, with
+       every base layer equal (``make rev12-gds-layers``) and the frozen
+       check of its sign-off run passing.
    * - W1
      - The pin placer placed 175 of the 523 signal pins elsewhere than in
        release 1.0 (build q1), since the spare clusters change the
@@ -383,8 +389,10 @@ says that the metal-only revision that follows must cover it.
        diode is a cell.
      - low
      - A metal-only change mends antennas by a jump to a higher layer.
-     - The floorplan document, section Metal-only changes; the antenna check
-       of the metal-only revision that follows.
+     - The floorplan document, section Metal-only changes. The antenna checks
+       of revision 1.2 (the router's and sign-off's) found no fault on the
+       new wiring, so no jump was needed, and the router was run with
+       bridges as its only cure.
    * - X1
      - The plan kept the grid's layers in the frozen table of revision 1.2,
        but the frozen comparison reads signal and supply wires alike, and
@@ -443,3 +451,88 @@ says that the metal-only revision that follows must cover it.
      - CI runs bench, coverage and mutants on the patched copy and the lock
        check on the frozen sources.
      - The CI run from a fresh clone with an empty ``HOME`` (runs/m1).
+   * - Y1
+     - The integration notes did not say which masks change, nor that the
+       chip's own fill over the block must be drawn again on the layers
+       that changed.
+     - medium
+     - The notes list the masks (Metal1 to Metal5 and Via1 to Via4 new,
+       every base layer and TopVia1 to TopMetal2 unchanged) and ask for the
+       chip's fill and DRC over the block to be redone.
+     - ``make rev12-gds-layers`` (base layers equal shape for shape, nine
+       metal and via layers changed), quoted in runs/m1; the integration
+       notes, section Outline and pins.
+   * - Y2
+     - The digest pinned only the placement and the base layers. TopVia1 and
+       TopMetal1, which 1.2 reuses, and the routing against which the
+       rerouted nets are counted were compared with the rebuild, so a
+       rebuild with one TopVia1 array or one wire changed would pass.
+     - medium
+     - The digest also holds TopVia1, TopMetal1, the supply wiring and the
+       pins and wiring of every signal net of release build f5.
+     - ``make rev12-digest`` and its negative copies with a wire of an
+       untouched net moved one track and a TopVia1 cut moved.
+   * - Y3
+     - The interface let a source withdraw its word until a BIST run ends,
+       which the source cannot see. A controller that still believed BIST
+       was running could drop ``valid`` in the cycle in which both
+       ``ready`` outputs are high, and a field would be lost.
+     - medium
+     - A BIST run lifts the source rule only for the word on the bus when
+       it starts; a word offered later is held until taken.
+     - The interface document, section Luma input streams; the bench's BIST
+       run, whose sources withdraw only the word they held at the start.
+   * - Y4
+     - The change redraws nine masks, Metal5 and Via4 among them, because
+       rerouted nets take Metal5.
+     - medium
+     - Tried: with the rerouted nets held to Metal2 to Metal4, and with the
+       wires of nets that only gain a pin kept, Metal5 and Via4 still
+       changed (at best 4 and 1 shapes), through the nets that had Metal5
+       in 1.1. The change keeps the router's choice of layers.
+     - Tries t1 to t5 in runs/m1. Open: a change that keeps Metal5 would
+       have to keep part of the 1.1 wiring of the nets that it rewires.
+   * - Y5
+     - The documents let a controller derive any ``valid`` from either
+       ``ready``. A ``valid`` that waits for its own ``ready`` never starts
+       a field, because ``ready`` rises only after a word was offered.
+     - low
+     - A stream's ``valid`` must never wait for its own ``ready``; it may
+       follow the other stream's.
+     - The interface document and the integration notes; the bench's loop
+       sources drive each ``valid`` from the other stream's ``ready``.
+   * - Y6
+     - The ceiling of 44 rerouted nets was a bare count, equal to the result,
+       so a change that missed one intended net and rerouted another would
+       pass.
+     - low
+     - An own check that the nets whose pins changed, whose wiring changed
+       and that the change's tables imply are one set.
+     - ``make rev12-rerouted`` and its negative copy with a jog added to an
+       untouched net.
+   * - Y7
+     - The committed bench record listed the flags kept through a reset as
+       a surviving mutant, and the specification tied the field start to an
+       internal event.
+     - low
+     - The bench holds both first words through a reset and checks the
+       first edge at which ``ready`` may rise; the mutant is a sign-off
+       fault; the specification counts from the first words alone.
+     - The fault ``flags_kept_in_reset`` of the 1.2 sign-off configuration;
+       runs/r12.
+   * - Y8
+     - The interface named ``ref_first`` to ``cur_ready`` as the worst path
+       of 1.1, where run s10 reports ``ref_valid`` to ``cur_ready``.
+     - low
+     - Corrected from the s10 report.
+     - runs/m1, table Timing before and after.
+   * - Y9
+     - No locked limits file carries the name of the 1.2 configuration, so
+       the lock check does not look at its include; and make signoff ran
+       the 1.2 own checks only if every 1.1 check passed.
+     - low
+     - An own check holds the 1.2 configuration to the include of the
+       locked limits, and make signoff runs both check sets and reports
+       both results.
+     - ``make rev12-config-limits`` and its negative copy that includes a
+       copy of the limits.

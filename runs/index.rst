@@ -753,6 +753,42 @@ kept.
      - 847,617
      - 53.7%
 
+   * - m1, s11
+     - 2026-12-21
+     - Revision 1.2: the change on the routed q5 database, by hand; s11 took equivalence and the RTL check against a patched copy
+     - sign-off's equiv, rtl and structure, PASS
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 847,617
+     - 53.7%
+
+   * - m2, s12
+     - 2026-12-21
+     - The change through make rev12-layout; s12 on the same layout with every check but the function group
+     - 17 checks PASS (frozen, DRC, LVS, slack among them); power and IR FAIL on the 1.1 bench's workload
+     - +0.529
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 847,617
+     - 53.7%
+
+   * - t1 to t5
+     - 2026-12-21
+     - The change with its nets held below Metal5 or with the wires of nets that only gain a pin kept
+     - GDS comparison with 1.1: Metal5 and Via4 changed in every try
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 847,617
+     - 53.7%
+
 Records
 -------
 
@@ -783,4 +819,5 @@ Records
 - `Release build and sign-off (f4, s8) <f4-release.rst>`__
 - `The kit's extra DRC rules (d1) <d1-extra-drc.rst>`__
 - `Revision 1.1 builds (q1 to q5, s9, f5, s10, d2) <q1-revision-1-1.rst>`__
-- `Stream handshakes of revision 1.2 on the testbench (r11b, r12b1 to r12b3) <r12-handshake-bench.rst>`__
+- `Stream handshakes of revision 1.2 on the testbench (r11b, r11m, r12b1 to r12b5) <r12-handshake-bench.rst>`__
+- `Revision 1.2 change (m1, m2, t1 to t5, s11, s12, f6, s13, s14) <m1-revision-1-2.rst>`__

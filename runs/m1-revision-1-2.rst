@@ -62,20 +62,55 @@ The spares and ties taken:
      - chains 2 and 3 grow from 416 to 418 flops; longest hop 121.3 um as
        before
 
-t1: the change held to Metal2 to Metal4
----------------------------------------
+t1 to t5: trying to keep Metal5 and Via4
+----------------------------------------
 
-The review (finding Y4) asked whether the 44 nets could be routed below
-Metal5, so that Metal5 and Via4 keep their 1.1 masks. Try t1 ran the change
-with ``set_net_routing -layers Metal2-Metal4`` on the 44 nets. It routed with
-no violation and the same timing (setup +0.55 ns slow, hold +0.10 ns fast on
-the change's own extraction), and drew no new shape above Metal4. Metal5 and
-Via4 still changed, with 11 and 6 shapes removed: nets that lose pins
-(``ref_valid`` and ``cur_valid`` after the wrapper multiplexers among them)
-had Metal5 segments in 1.1, and their wires are routed anew. Nine masks change
-either way, so the change keeps the router's free choice of layers. Keeping
-Metal5 would need the 1.1 wiring of those nets kept in part, which the change
-does not do.
+The review (finding Y4) asked whether the change could leave Metal5 and Via4
+alone, so that seven masks change instead of nine. Five tries ran the change
+in scratch variants of the q5 build, each with no router or antenna
+violation at the end, and ``compare_gds_layers.py`` against 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Setting
+     - Metal5 shapes removed / added
+     - Via4 removed / added
+   * - m2
+     - the change as it stands
+     - 8 / 48 (review's count)
+     - 4 / 28
+   * - t1
+     - the 44 nets held to Metal2 to Metal4 (``set_net_routing``)
+     - 11 / 0
+     - 6 / 0
+   * - t2
+     - the wires of the 14 nets that only gain a pin kept, not rerouted
+     - 6 / 47
+     - 2 / 22
+   * - t3
+     - t1 and t2 together
+     - 11 / 0
+     - 6 / 0
+   * - t4
+     - t2, the nets without wire held below Metal5, and ``spare_072_flop``
+       on a chain link without Metal5
+     - 1 / 15
+     - 0 / 9
+   * - t5
+     - t4 with every touched net held below Metal5 but the two clock
+       leaves that have Metal5 in 1.1
+     - 1 / 3
+     - 0 / 1
+
+In 1.1 three of the 44 nets have Metal5: the clock leaves
+``clknet_leaf_381_clk`` and ``clknet_leaf_390_clk`` and the chain link after
+``u_search.g_lane[5].g_other.u_lane.diff_q[1][7]``. Held below Metal5, they
+are routed anew and lose their Metal5; kept, the router still adds Metal5 to
+reach the new pin. Nine masks changed in every try, so the change keeps the
+router's free choice of layers (m2). Keeping Metal5 would need the 1.1
+wiring of those nets kept in part and extended by hand, which was not tried.
 
 s11 and s12: sign-off of m1 before the patched bench
 ----------------------------------------------------
