@@ -209,6 +209,9 @@ sensitized path leads to a register's data input. The cones are trees.
      - 12
      - 12 of 268
 
+Release 1.2 (build f6) has the same counts, since the change adds no gate
+to the input cones.
+
 What remains is the blocking gate of each data pin (its data input stuck at
 either value, and its output stuck at its own constant) and the function leg
 of each handshake multiplexer. Both exist only to keep the tester's pin

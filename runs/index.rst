@@ -789,6 +789,18 @@ kept.
      - 847,617
      - 53.7%
 
+   * - f6, s13, s14
+     - 2026-12-21
+     - Clean build of commit 2928385, make signoff with --record: the 1.1 layout of f5 (s13) and the change on it (s14)
+     - sign-off, PASS for both configurations
+     - +0.529
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 847,617
+     - 53.7%
+
 Records
 -------
 

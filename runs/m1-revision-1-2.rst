@@ -1,5 +1,5 @@
-Revision 1.2 change (m1, m2, s11, s12)
-======================================
+Revision 1.2 change (m1, m2, t1 to t5, s11, s12, f6, s13, s14)
+===============================================================
 
 Revision 1.2 is the first metal-only change on the layout of release 1.1.
 It takes both stream ``ready`` outputs from four new flags in the intake and
@@ -198,9 +198,69 @@ coverage and mutants on the patched copy::
     PASS  mutants      2 of 2 items passed, 312 s
     ci: 11 passed, 0 failed
 
-Not checked here
-----------------
+f6, s13 and s14: the release
+----------------------------
 
-The function group (bench, gate simulation, coverage, mutants) and the
-power and IR checks ran only in the release run below, with the patched
-bench.
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+``2928385``, with ``build`` on an empty folder, took 6,945 s on 15 cores,
+beside a CI run. It rebuilt the 1.1 database (build f6, whose 1.1 final DEF
+equals f5's byte for byte), checked its start against the f5 digest, ran the
+change (its final DEF equals m2's byte for byte), and ran both sign-off
+configurations side by side with both sets of own checks beside them::
+
+    write_base_digest: PASS, placement, routing of 50390 signal nets and 2 supply nets, 5 base layers and 4 reused metal layers as in the digest
+    SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS motion_estimator_rev12: 31 passed; not applicable: rebuilt, levels, record
+    own checks: 1.1 exit 0, 1.2 exit 0
+
+Run s13 signs off the 1.1 layout of f6 with the figures of s10 (setup +0.437
+ns, hold +0.084 ns, power 108.7 mW), and run s14 the 1.2 layout with those
+of s12 (setup +0.529 ns, hold +0.084 ns) and 108.7 mW. Its routing check took 6,116 s and LVS 3,158 s, with both
+runs side by side. The frozen check and the goals::
+
+    PASS  frozen       6 of 6 items passed, 798 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 106 s
+    figures: ... setup_slack_ns=0.52931 hold_slack_ns=0.084391 ...
+
+The goals' figures in ``report.json`` are 0 cells added, removed, moved and
+resized, and 44 nets rerouted against the ceiling of 44.
+
+The own checks of the change on f6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - f6
+   * - ``rev12-gds-layers``
+     - base layers equal; Metal1 +27/-12, Via1 +27/-12, Metal2 +355/-264,
+       Via2 +139/-105, Metal3 +348/-223, Via3 +37/-11, Metal4 +103/-27,
+       Via4 +28/-4, Metal5 +48/-8 shapes; TopVia1 and TopMetal1 equal
+   * - ``rev12-supply``
+     - VDD and VSS wiring equal on nine layers
+   * - ``rev12-ready-paths``
+     - no path from any of 298 inputs to either ``ready``
+   * - ``rev12-rerouted``
+     - 44 nets, exactly those that the tables imply
+   * - ``rev12-idcode``
+     - 0x34D45001, each tie within 11.9 um of its gate
+   * - ``rev12-spares``
+     - farthest cell 319.7 um from a free flop, 187.7 um from a free NOR2,
+       under 147 um for the other kinds (bar 356 um)
+   * - ``scan-checks``
+     - chains 2 and 3 of 418 flops, the others 415 or 416; longest hop
+       121.3 um
+   * - ``scan-shift``, ``scan-capture``
+     - 27,143 shifts and 265 patterns, 0 errors
+   * - ``ir-bist``
+     - VDD 1.26%, VSS 1.20%
+   * - ``input-faults``
+     - 875 data-pin and 12 handshake faults undetectable, as in 1.1
+
+Not checked
+-----------
+
+The kit's extra DRC rules were started on the 1.2 layout of m2 (the same
+DEF as f6) and stopped after about 50 minutes, unfinished, when the two
+sign-off runs needed the memory. They passed on the 1.1 layout in run d2.
