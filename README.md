@@ -21,7 +21,7 @@ frozen, rebuilt, levels, faults and record not applicable) and run s14 of
 frozen comparison with the 1.1 database and the planted fault among them;
 rebuilt, levels and record not applicable). Every own check of both layouts
 passes on the same build. `signoff/pending` is empty. Release `v1.2` is
-tagged on the commit that records that run.
+tagged on commit `60c377c`, which records that run.
 
 ## Release history
 
@@ -29,7 +29,7 @@ tagged on the commit that records that run.
 |---|---|---|---|
 | 1.0 | tag `v1.0`, commit `7ae957f`; layout from build f4 of commit `e5a5651`, sign-off run s8 | The first release: the whole block, full scan with observe registers, memory BIST, the TAP, views and integration notes | First production hand-off |
 | 1.1 | tag `v1.1`, commit `1020aec`, which records run s10; layout from build f5 of commit `f2831e0`, sign-off run s10 | New base layers on the same die, pins, supply pins and straps: rows cut back one site at the west and east edges; 122 spare clusters for metal-only changes; IDCODE version 2, every bit from a pair of tie cells; decap cells in the fill; clock leaves of at most seven sinks | The 1.0 GDS had wells 0.24 um past the die, and no spare cells, so any fix after tape-out would have needed every mask |
-| 1.2 | tag `v1.2`, on the commit that records runs s13 and s14; layout from build f6 of commit `2928385` | Metal-only change on the 1.1 base layers: both stream `ready` outputs from registers (four spare flops and eleven spare gates), the field start one cycle later, IDCODE version 3 (0x34D45001) from bit 28's tie pair; new masks Metal1 to Metal5 and Via1 to Via4 | In 1.1 each `ready` was decoded in the same cycle from the other stream's `valid` and `first`, which coupled the handshakes (a controller that derived a `valid` from a `ready` closed a loop at the chip) and gave the worst setup path |
+| 1.2 | tag `v1.2`, commit `60c377c`, which records runs s13 and s14; layout from build f6 of commit `2928385` | Metal-only change on the 1.1 base layers: both stream `ready` outputs from registers (four spare flops and eleven spare gates), the field start one cycle later, IDCODE version 3 (0x34D45001) from bit 28's tie pair; new masks Metal1 to Metal5 and Via1 to Via4 | In 1.1 each `ready` was decoded in the same cycle from the other stream's `valid` and `first`, which coupled the handshakes (a controller that derived a `valid` from a `ready` closed a loop at the chip) and gave the worst setup path |
 
 Release 1.2 is built from 1.1: `make` rebuilds the 1.1 database from its
 frozen RTL and scripts, checks it against the committed digest of release
