@@ -508,8 +508,10 @@ A metal-only change on the 1.1 base may redraw Metal1 to TopMetal2 and the
 vias Via1 to TopVia2. Every base layer stays as it is (Activ, GatPoly, the
 implants, the wells and Cont), and so does every cell, fillers included,
 with the Metal1 inside it. In this block the change redraws the signal
-wiring on Metal2 to Metal5 and the vias that it needs, because Metal1 serves
-only the cell pins and rails, and TopMetal2 is the chip's. The change's
+wiring on Metal2 to Metal5 and the vias that it needs, with the Metal1
+landing of each Via1 on a rewired pin, because Metal1 serves only the cell
+pins and rails, and TopMetal2 is the chip's. Revision 1.2 changed Metal1 to
+Metal5 and Via1 to Via4 in this way. The change's
 sign-off configuration holds it to this with a frozen comparison of its
 final layout against the 1.1 database that keeps the base layers (the same
 cells in the same places), so a cell that the change adds or moves fails
