@@ -10,19 +10,10 @@ CONFIG = signoff/$(DESIGN).toml
 include tools/tools.mk
 include flow/flow.mk
 
-# Revision 1.2: the metal-only change on the layout of release 1.1. The
-# patched sources are a copy under REV12_SRC, and the changed layout is a
-# variant of its own beside the 1.1 one.
-REV12_BUILD = $(BUILD)/rev12
-REV12_SRC = $(REV12_BUILD)/src
-REV12 = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/rev12
-REV12_CONFIG = signoff/$(DESIGN)_rev12.toml
-
-# The hand-off views come from the layout that ships, that of revision 1.2,
-# with its chains and its patched sources.
-VIEWS_RESULTS ?= $(REV12)
-VIEWS_CHAINS ?= $(REV12)/scan_chains.json
-VIEWS_SOURCE ?= $(REV12_SRC)
+# The hand-off views come from the final layout, that of the ECO stage on
+# the routed database, with the chains of the base flow.
+VIEWS_RESULTS ?= $(E)
+VIEWS_CHAINS ?= $(R)/scan_chains.json
 include flow/views.mk
 
 # The chain description goes with the views.
@@ -42,7 +33,7 @@ include tools/equivalence.mk
   gds-inside gds-inside-negative spare-checks spare-checks-negative spare-use-negative idcode-ties-negative decap-capacitance \
   base-compare base-compare-negative ci checks signoff
 
-all: gds eco rev12 views pictures
+all: gds eco views pictures
 
 # Reference model and generated cases
 
@@ -66,7 +57,7 @@ lock:
 # Full fields of the cases that the seven bench runs leave out for time
 LONG_CASES = vpan flat candidates_off zoom cut
 STDCELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-BENCH_DESIGN ?= design.json
+BENCH_DESIGN = design.json
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
 BENCH_PACKAGE = $(filter %/me_sram_test_pkg.sv,$(BENCH_FILES))
@@ -97,7 +88,7 @@ place-checks: $(R)/3_place.def
 	python3 scripts/pending_gate.py check_scan -- \
 	  python3 scripts/check_scan.py $(R)/3_place.def --description $(R)/scan_chains.json --scan-enable-fanout 1000
 	python3 scripts/check_spares.py $(R)/3_place.def --clusters $(SPARE_CLUSTERS) --no-clock-slots
-	python3 scripts/check_idcode_ties.py $(R)/3_place.def --value $(IDCODE_VALUE_1_1)
+	python3 scripts/check_idcode_ties.py $(R)/3_place.def --value $(IDCODE_VALUE)
 
 # The same check must fail on a copy with one macro moved onto another.
 place-checks-negative: $(R)/3_place.def
@@ -115,14 +106,11 @@ equivalence-negative:
 signoff-early: $(R)/3_place.def
 	signoff run $(CONFIG) --early $(R)/3_place.def --out $(BUILD)/signoff_early
 
-# The project's own checks on the final layout. Revision 1.2 runs the same
-# checks on its own layout, chains and list of spares in use, with their
-# outputs in a folder of its own.
+# The project's own checks on the final layout
 
-FINAL ?= $(E)
-CHAINS ?= $(R)/scan_chains.json
-CHECK_OUT ?= $(BUILD)
-FOUR_STATE_ARGS ?=
+FINAL = $(E)
+CHAINS = $(R)/scan_chains.json
+CHECK_OUT = $(BUILD)
 
 layout-checks: $(FINAL)/6_final.def
 	python3 scripts/check_layout.py $(FINAL)/6_final.def --config flow/config.mk
@@ -132,7 +120,7 @@ scan-checks: $(FINAL)/6_final.def
 	  python3 scripts/check_scan.py $(FINAL)/6_final.def --description $(CHAINS) --spare-use $(SPARE_USE)
 
 four-state:
-	BUILD_DIR=$(CHECK_OUT)/four_state_reset scripts/four_state_reset.sh $(FOUR_STATE_ARGS)
+	BUILD_DIR=$(CHECK_OUT)/four_state_reset scripts/four_state_reset.sh
 
 four-state-gate: $(FINAL)/6_final.v
 	BUILD_DIR=$(CHECK_OUT)/four_state_reset scripts/four_state_reset.sh --netlist $(FINAL)/6_final.v
@@ -185,12 +173,12 @@ gds-inside-negative: $(FINAL)/6_final.gds $(FINAL)/6_final.def
 # and the IDCODE tie bank. Spare cells that a metal-only change has taken
 # into the logic are listed in SPARE_USE.
 SPARE_CLUSTERS = 122
-SPARE_USE ?= flow/spare_use.txt
-IDCODE_VALUE_1_1 = 0x24D45001
+SPARE_USE = flow/spare_use.txt
+IDCODE_VALUE = 0x44D45001
 
 spare-checks: $(FINAL)/6_final.def
 	python3 scripts/check_spares.py $(FINAL)/6_final.def --clusters $(SPARE_CLUSTERS) --spare-use $(SPARE_USE)
-	python3 scripts/check_idcode_ties.py $(FINAL)/6_final.def --value $(IDCODE_VALUE_1_1)
+	python3 scripts/check_idcode_ties.py $(FINAL)/6_final.def --value $(IDCODE_VALUE)
 
 # The same checks must fail on a copy without cluster 007, with an input of
 # cluster 003 left open, the SCD of spare_011_flop on the tie net of cluster
@@ -265,7 +253,7 @@ define idcode_negative
 endef
 
 idcode-ties-negative: $(FINAL)/6_final.def
-	$(call idcode_negative,$(FINAL)/6_final.def,$(IDCODE_VALUE_1_1),$(CHECK_OUT)/negative/idcode_ties)
+	$(call idcode_negative,$(FINAL)/6_final.def,$(IDCODE_VALUE),$(CHECK_OUT)/negative/idcode_ties)
 
 # The fixed frame of the layout (die, tracks, macros, pins, supply straps and
 # vias, rails and the view LEF) against release 1.0. Its frame file was
@@ -340,11 +328,11 @@ views-check-negative:
 	grep -qF "$(SLOW_VIEWS_LIB): no pin tap_tms" $(NEGATIVE_VIEWS)/check.log
 
 # Tables for the integration notes, after sign-off and the IR check at BIST
-# power of the layout that ships (revision 1.2)
+# power of the final layout
 integration-tables:
 	python3 scripts/write_integration_tables.py --def $(VIEWS_RESULTS)/6_final.def \
-	  --insertion $(VIEWS_DIR)/insertion_delay.rpt --ir-report $(REV12_BUILD)/checks/ir_bist/ir_bist.rpt \
-	  --power-report $(BUILD)/signoff/$(DESIGN)_rev12/report.json \
+	  --insertion $(VIEWS_DIR)/insertion_delay.rpt --ir-report $(CHECK_OUT)/ir_bist/ir_bist.rpt \
+	  --power-report $(BUILD)/signoff/$(DESIGN)/report.json \
 	  --typical-corner $(filter typ_%,$(VIEWS_CORNERS)) --output doc/generated/integration_tables.rst
 
 negative-checks:
@@ -352,10 +340,10 @@ negative-checks:
 
 # CI: each step runs, and the last line counts them
 
-# Bench, coverage and mutants run on the patched copy of revision 1.2, the
-# design that ships; the lock check stays on the frozen 1.1 sources, whose
-# own bench runs in make signoff.
-CI_STEPS = model-test cases-check negative-checks lock rev12-bench place place-checks place-checks-negative \
+# Lock, design, bench, coverage and mutants on the sources; the flow through
+# placement with its checks, equivalence of the placed netlist and the early
+# sign-off run on it.
+CI_STEPS = model-test cases-check negative-checks bench place place-checks place-checks-negative \
   equivalence equivalence-negative signoff-early
 
 ci:
@@ -370,36 +358,26 @@ ci:
 
 # Whole sign-off from a clean checkout
 
-# Own checks of release 1.1 on its layout. The hand-off views are those of
-# revision 1.2, whose own checks (rev12-checks) include theirs.
+# Own checks on the final layout and its hand-off views
 checks: bench-long layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift \
-  scan-capture scan-capture-negative input-faults ir-bist gds-inside gds-inside-negative spare-checks \
-  spare-checks-negative spare-use-negative idcode-ties-negative base-compare base-compare-negative decap-capacitance
+  scan-capture scan-capture-negative input-faults ir-bist views-check views-check-negative text-views-check \
+  gds-inside gds-inside-negative spare-checks spare-checks-negative spare-use-negative idcode-ties-negative \
+  base-compare base-compare-negative decap-capacitance
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
-# Both configurations run side by side, each in about 90 minutes and 10 GB,
-# and the own checks of 1.1 and then of 1.2 beside them, the second set also
-# when the first fails. Each prints its log when it ends.
-SIGNOFF_RUNS = $(DESIGN):$(CONFIG) $(DESIGN)_rev12:$(REV12_CONFIG)
-
+# The sign-off run (about 90 minutes and 10 GB) and the own checks run side
+# by side; each prints its log when it ends.
 signoff: all
 	mkdir -p $(BUILD)/signoff
-	@pids=""; for run in $(SIGNOFF_RUNS); do \
-	  name=$${run%%:*}; config=$${run#*:}; \
-	  ( signoff run $$config $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1; \
-	    status=$$?; cat $(BUILD)/signoff/$$name.log; exit $$status ) & pids="$$pids $$!"; \
-	done; \
-	( $(MAKE) --no-print-directory checks; first=$$?; $(MAKE) --no-print-directory rev12-checks; \
-	  second=$$?; echo "own checks: 1.1 exit $$first, 1.2 exit $$second"; test $$first -eq 0 -a $$second -eq 0 ) \
+	@( signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1; \
+	  status=$$?; cat $(BUILD)/signoff/$(DESIGN).log; exit $$status ) & run=$$!; \
+	( $(MAKE) --no-print-directory checks; status=$$?; echo "own checks: exit $$status"; exit $$status ) \
 	  > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	wait $$checks || failed=1; tail -40 $(BUILD)/signoff/checks.log; test $$failed -eq 0
+	failed=0; wait $$run || failed=1; wait $$checks || failed=1; tail -40 $(BUILD)/signoff/checks.log; \
+	test $$failed -eq 0
 
 # Text views of the scan chains and the BIST, from the final layout
 include flow/text_views.mk
 
-include eco/rev12/source.mk
-include eco/rev12/layout.mk
-include eco/rev12/checks.mk

@@ -23,17 +23,12 @@ BIST_BENCH = $(TEXT_VIEWS_WORK_DIR)/bench/bench
 BIST_VIEW_LOG ?= $(TEXT_VIEWS_WORK_DIR)/bist.log
 BIST_VIEW_RUN ?= +test=bist +case=static on the RTL
 
-VIEWS_BENCH_DESIGN = $(VIEWS_SOURCE)/design.json
-VIEWS_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(VIEWS_BENCH_DESIGN)"))["bench"]["files"]))')
-VIEWS_BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(VIEWS_BENCH_DESIGN)"))["files"]))')
-VIEWS_BENCH_PACKAGE = $(filter %/me_sram_test_pkg.sv,$(VIEWS_BENCH_FILES))
-
-$(BIST_BENCH): $(VIEWS_BENCH_DESIGN) $(wildcard $(VIEWS_SOURCE)/rtl/*.sv $(VIEWS_SOURCE)/tb/*.sv tb/sram_models/*.sv)
+$(BIST_BENCH): design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/sram_models/*.sv)
 	mkdir -p $(dir $@)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  -j $(NUM_CORES) --top-module me_tb --Mdir $(dir $@) -o bench -Wno-SPECIFYIGN \
 	  -v $(STDCELL_VERILOG)/sg13g2_udp.v -v $(STDCELL_VERILOG)/sg13g2_stdcell.v \
-	  $(VIEWS_BENCH_PACKAGE) tb/sram_models/*.sv $(VIEWS_BENCH_RTL) $(filter-out $(VIEWS_BENCH_PACKAGE),$(VIEWS_BENCH_FILES)) \
+	  tb/me_sram_test_pkg.sv tb/sram_models/*.sv $(RTL_FILES) $(filter-out tb/me_sram_test_pkg.sv,$(BENCH_FILES)) \
 	  > $(dir $@)build.log 2>&1 || (tail -20 $(dir $@)build.log; exit 1)
 
 $(TEXT_VIEWS_WORK_DIR)/bist.log: $(BIST_BENCH)
@@ -41,10 +36,10 @@ $(TEXT_VIEWS_WORK_DIR)/bist.log: $(BIST_BENCH)
 	  || (tail -20 $@.new; exit 1)
 	mv $@.new $@
 
-$(VIEWS_DIR)/bist.txt: $(BIST_VIEW_LOG) scripts/write_bist_view.py $(addprefix $(VIEWS_SOURCE)/rtl/,me_mbist.sv me_tap.sv \
-  me_idcode.sv motion_estimator.sv me_sram_512x64.sv me_sram_512x32.sv) doc/specification.rst
+$(VIEWS_DIR)/bist.txt: $(BIST_VIEW_LOG) scripts/write_bist_view.py rtl/me_mbist.sv rtl/me_tap.sv rtl/me_idcode.sv \
+  rtl/motion_estimator.sv rtl/me_sram_512x64.sv rtl/me_sram_512x32.sv doc/specification.rst
 	mkdir -p $(VIEWS_DIR)
-	python3 scripts/write_bist_view.py --log $(BIST_VIEW_LOG) --run "$(BIST_VIEW_RUN)" --rtl $(patsubst $(CURDIR)/%,%,$(VIEWS_SOURCE))/rtl \
+	python3 scripts/write_bist_view.py --log $(BIST_VIEW_LOG) --run "$(BIST_VIEW_RUN)" --rtl rtl \
 	  --spec doc/specification.rst --out $@
 
 # The committed copies must be those that make writes from this build.
