@@ -49,7 +49,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and SRAMs)")
-    parser.add_argument("--value", required=True, help="expected IDCODE, hexadecimal (0x24D45001)")
+    parser.add_argument("--value", required=True, help="expected IDCODE, hexadecimal (0x44D45001)")
     parser.add_argument("--pair-pitch", type=float, default=2.88,
                         help="distance in um from the high cell's origin to the low cell's")
     parser.add_argument("--max-distance", type=float, default=150.0,
