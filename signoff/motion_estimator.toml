@@ -24,8 +24,11 @@ model = ["tb/sram_models/me_sram_1p_bist.sv", "tb/sram_models/RM_IHPSG13_1P_512x
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/sram_models/me_sram_1p_bist.sv", "tb/sram_models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
+# Function power on the bench's workload run, named by its arguments, over
+# the whole run: no time window.
 [power]
 mode = "func"
+workload = "+test=workload +case=r1 +ring"
 
 # Modes, the main one first
 [[mode]]
