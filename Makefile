@@ -335,6 +335,70 @@ integration-tables:
 	  --power-report $(BUILD)/signoff/$(DESIGN)/report.json \
 	  --typical-corner $(filter typ_%,$(VIEWS_CORNERS)) --output doc/generated/integration_tables.rst
 
+# Function power of a sign-off run by unit and by kind, with the SRAM
+# accesses of its workload
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)
+POWER_RUN_NAME ?= the-run
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: power-breakdown power-breakdown-negative
+power-breakdown:
+	$(POWER_BREAKDOWN) $(POWER_RUN) --run $(POWER_RUN_NAME) --out $(BUILD)/power_breakdown
+
+# The breakdown must fail on copies of the run with the leakage of
+# u_ref_bank0's macro times 1000, an instance line cut short, the activity
+# of u_hist_bank's A_WEN left out, the first unnamed cell taken out of the
+# netlist, that cell's statement broken, and the read energy of A_CLK left
+# out of macro0.lib. Each copy links the run's files and replaces one of
+# them. $(call power_copy,FOLDER,FILE)
+NEGATIVE_POWER = $(BUILD)/negative/power_breakdown
+POWER_FILES = report.json power/instances.tsv activity/activity.tcl activity/run.log layout/final.v \
+  power/macro0.lib power/macro1.lib
+
+define power_copy
+	mkdir -p $(1)/power $(1)/activity $(1)/layout
+	for file in $(filter-out $(2),$(POWER_FILES)); do ln -s $(abspath $(POWER_RUN))/$$file $(1)/$$file; done
+endef
+
+power-breakdown-negative:
+	rm -rf $(NEGATIVE_POWER)
+	$(call power_copy,$(NEGATIVE_POWER)/leakage,power/instances.tsv)
+	awk -F '\t' -v OFS='\t' '$$1 == "u_ref_bank0.u_macro" {$$5 = $$5 * 1000} {print}' \
+	  $(POWER_RUN)/power/instances.tsv > $(NEGATIVE_POWER)/leakage/power/instances.tsv
+	$(call power_copy,$(NEGATIVE_POWER)/truncated,power/instances.tsv)
+	awk 'NR == 1000 {sub(/\t[^\t]*\t[^\t]*$$/, "")} {print}' \
+	  $(POWER_RUN)/power/instances.tsv > $(NEGATIVE_POWER)/truncated/power/instances.tsv
+	$(call power_copy,$(NEGATIVE_POWER)/activity,activity/activity.tcl)
+	grep -vF 'u_hist_bank.u_macro.A_WEN)' $(POWER_RUN)/activity/activity.tcl \
+	  > $(NEGATIVE_POWER)/activity/activity/activity.tcl
+	$(call power_copy,$(NEGATIVE_POWER)/netlist,layout/final.v)
+	awk -v found=$(NEGATIVE_POWER)/netlist.cell \
+	  'skip {skip = !/;[[:space:]]*$$/; next} \
+	   !cut && $$2 ~ /^_[0-9]+_$$/ {cut = $$2; print cut > found; skip = !/;[[:space:]]*$$/; next} {print}' \
+	  $(POWER_RUN)/layout/final.v > $(NEGATIVE_POWER)/netlist/layout/final.v
+	$(call power_copy,$(NEGATIVE_POWER)/syntax,layout/final.v)
+	awk -v found=$(NEGATIVE_POWER)/syntax.line \
+	  '!done && $$2 ~ /^_[0-9]+_$$/ {sub(/ \(/, " ["); done = 1; print NR > found} {print}' \
+	  $(POWER_RUN)/layout/final.v > $(NEGATIVE_POWER)/syntax/layout/final.v
+	$(call power_copy,$(NEGATIVE_POWER)/liberty,power/macro0.lib)
+	awk 'held != "" && /"A_MEN +& +!A_WEN +& +A_REN"/ {depth = 1; held = ""; next} \
+	     held != "" {print held; held = ""} \
+	     depth > 0 {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); next} \
+	     /internal_power *\( *\) *\{/ {held = $$0; next} {print}' \
+	  $(POWER_RUN)/power/macro0.lib > $(NEGATIVE_POWER)/liberty/power/macro0.lib
+	for copy in leakage truncated activity netlist syntax liberty; do \
+	  ! $(POWER_BREAKDOWN) $(NEGATIVE_POWER)/$$copy --run $$copy --out $(NEGATIVE_POWER)/$$copy/out \
+	    > $(NEGATIVE_POWER)/$$copy.log || { echo "power-breakdown-negative: the $$copy copy passes"; exit 1; }; \
+	  tail -1 $(NEGATIVE_POWER)/$$copy.log; \
+	done
+	grep -qF "leakage sum over instances.tsv" $(NEGATIVE_POWER)/leakage.log
+	grep -qF "differs from report.json's leakage_power_mw" $(NEGATIVE_POWER)/leakage.log
+	grep -qF "instances.tsv line 1000 does not parse: 4 fields, expected 6" $(NEGATIVE_POWER)/truncated.log
+	grep -qF "no activity for u_hist_bank.u_macro.A_WEN" $(NEGATIVE_POWER)/activity.log
+	grep -qF "layout/final.v lacks $$(cat $(NEGATIVE_POWER)/netlist.cell) (" $(NEGATIVE_POWER)/netlist.log
+	grep -qF "layout/final.v line $$(cat $(NEGATIVE_POWER)/syntax.line) does not parse" $(NEGATIVE_POWER)/syntax.log
+	grep -qF "A_CLK has no internal power for a read" $(NEGATIVE_POWER)/liberty.log
+
 negative-checks:
 	BUILD_DIR=$(BUILD) python3 scripts/negative_checks.py
 
