@@ -511,10 +511,10 @@ with the Metal1 inside it. In this block the change redraws the signal
 wiring on Metal2 to Metal5 and the vias that it needs, with the Metal1
 landing of each Via1 on a rewired pin, because Metal1 serves only the cell
 pins and rails, and TopMetal2 is the chip's. Revision 1.2 changed Metal1 to
-Metal5 and Via1 to Via4 in this way. The change's
-sign-off configuration holds it to this with a frozen comparison of its
-final layout against the 1.1 database that keeps the base layers (the same
-cells in the same places), so a cell that the change adds or moves fails
+Metal5 and Via1 to Via4 in this way. Its sign-off configuration, at commit
+2928385, held it to this with a frozen comparison of its final layout
+against the 1.1 database that keeps the base layers (the same cells in the
+same places), so a cell that the change added or moved would have failed
 there.
 
 A spare gate is taken by cutting its input wires from the tie net and
@@ -583,7 +583,8 @@ handshake logic, which stands at the west edge of band N (about x = 4 to
 22 um, y = 1,047 to 1,062 um). Each cluster gives one of the four new flops
 and the gates on its ``D`` input; the rest of each cluster stays tied off.
 The change's table (``eco/rev12/connections.txt``) gives every pin, and
-``eco/rev12/spare_use.txt`` lists the cells for the checks.
+``eco/rev12/spare_use.txt`` lists the cells for the checks. Both stand at
+commit 2928385, from which release 1.2 was built.
 
 .. list-table::
    :header-rows: 1

@@ -129,16 +129,16 @@ Note that release 1.1 decoded each ``ready`` while waiting in the same cycle
 from the other stream's ``valid`` and ``first``
 (``cur_ready = !cur_first || (ref_valid && ref_first)``, and ``ref_ready``
 likewise), and took both first words in the cycle in which both were
-offered, one cycle earlier than release 1.2. These paths ran from port to
-port within one cycle and spent both 3.3 ns port budgets at once. In
+offered, one cycle earlier than with the flags above. These paths ran from
+port to port within one cycle and spent both 3.3 ns port budgets at once. In
 sign-off run s10 of release 1.1, ``ref_valid`` to ``cur_ready`` was the worst
 setup path of the function mode (+0.437 ns), and ``cur_first`` to
 ``ref_ready`` the next (+0.447 ns).
 They also coupled the two handshakes, so a frame-store controller that
 derived a ``valid`` or ``first`` from a ``ready`` in the same cycle closed a
 combinational loop at the chip, and a plain register on the decode would have
-let a first word be taken alone after a dropped word. Release 1.2 replaces
-the decode with the flags above.
+let a first word be taken alone after a dropped word. The flags above have
+replaced the decode since release 1.2.
 
 During a field, ``cur_ready`` is high whenever the current strip has a free
 slot, and ``ref_ready`` is high while the reference strip loads (before each
@@ -342,7 +342,7 @@ LSB first: ``tap_tdi`` enters the top bit of the selected register and
      - IDCODE
      - identification
      - 32
-     - ``0x34D45001``
+     - ``0x44D45001``
      - no effect
    * - ``0100``
      - BIST_RUN
@@ -373,7 +373,8 @@ LSB first: ``tap_tdi`` enters the top bit of the selected register and
      - Value
    * - ``[31:28]``
      - version
-     - ``0x3`` in release 1.2 (``0x2`` in release 1.1, ``0x1`` in release 1.0)
+     - ``0x4`` (``0x3`` in release 1.2, ``0x2`` in release 1.1, ``0x1`` in
+       release 1.0)
    * - ``[27:12]``
      - part number
      - ``0x4D45``
@@ -387,8 +388,9 @@ LSB first: ``tap_tdi`` enters the top bit of the selected register and
 Each of bits 31 to 1 comes from its own pair of tie cells, one high and one
 low, of which only one is connected. The version and the manufacturer code
 can therefore change by a metal-only change, without new base layers
-(floorplan document, section Spare cells). Release 1.2 sets the version to 3
-this way: bit 28 moves from the low cell of its pair to the high one.
+(floorplan document, section Spare cells). Version 4 differs from version 3
+in three pairs: bit 30 takes the high cell of its pair, and bits 29 and 28
+the low one.
 
 BIST run. The run level lives in ``tap_tck`` and is cleared in
 Test-Logic-Reset and by ``tap_trst_n``. The core sees it through a
