@@ -175,6 +175,144 @@ the router, so that placement is now the larger case.
      - 203.1 (169 mA a rail)
      - 275.0 (229 mA a rail)
 
+Function power
+--------------
+
+Function power is the sign-off power check's figure for the bench's
+workload run (``+test=workload +case=r1 +ring``, two fields of case r1 with
+the ring settings update), on the final netlist with extracted parasitics at
+the typical corner. Its sources run at full rate, so the run's length is set
+by the block and the energy over it is the figure that a power change must
+lower. The baseline of revision 1.3 (build f7, sign-off run s15) and release
+1.2 (run s14) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline, s15
+     - Release 1.2, s14
+   * - ``power_mw``
+     - 107.90
+     - 108.69
+   * - ``workload_ns``
+     - 15,489,536
+     - 15,489,536
+   * - ``workload_energy_nj``
+     - 1,671,311
+     - 1,683,582
+   * - internal / switching / leakage (mW)
+     - 84.38 / 23.38 / 0.14
+     - 84.51 / 24.04 / 0.14
+   * - macro / sequential / clock / combinational (mW)
+     - 42.08 / 40.72 / 13.63 / 11.47
+     - 42.08 / 40.66 / 14.60 / 11.36
+
+The workload is 1,858,595 ``clk`` cycles in both. The baseline is 0.73%
+below 1.2. Almost all of the difference is the clock tree (0.97 mW less, in
+the switching of its nets), which the new placement built again, against
+0.15 mW more in the 2,608 hold cells (2,284 in 1.2). Every unit's own
+registers and logic are within 0.06 mW of 1.2.
+
+``make power-breakdown`` splits the figure of a sign-off run by unit and by
+kind (``scripts/power_breakdown.py``). Each top-level instance is a unit.
+Synthesis keeps the unit's name on its registers only, so the unnamed
+combinational cells are given to the unit whose registers their outputs
+reach, through the final netlist (27,905 of the 28,000 by a clear majority).
+The clock tree holds the tree's buffers and the 30 clock gates of the SRAM
+wrappers, and each SRAM group is a row of its own. The SRAM reads and writes
+are counted from the workload's activity on the final netlist, the duty of
+each macro's ``A_REN`` and ``A_WEN`` times the cycles, which is exact here
+because every macro clock is gated by its enable. The tables of run s15
+follow.
+
+.. include:: generated/power_breakdown.rst
+
+SRAM energy in the sign-off figure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM's energy sits on the rising edge of ``A_CLK``, with a value for each
+state of ``A_MEN``, ``A_REN`` and ``A_WEN`` (68.9 pJ for a read of a 512x64
+macro). The power check weights each state by the product of those pins'
+duties, as if they were independent, while the macro clock runs only when
+``A_MEN`` is high. A reference bank, enabled in 92% of the cycles, is
+charged 58.3 pJ an access, and a current bank, enabled in 46%, 15.5 pJ.
+Priced at the Liberty's values, the SRAM accesses of the workload come to
+947,514 nJ against the sign-off figure's 651,726 nJ, about 19 mW more
+(own estimate, in the tables above). Two things follow for the power work.
+The real energy of the current strip's reads is about 15 mW, not 3.5 mW.
+And because the figure grows about as the cube of a macro's enable duty, a
+change that enables a bank less often is credited with more than it saves.
+Each SRAM fix is therefore recorded with both the sign-off figure and the
+own estimate.
+
+Causes, ranked
+~~~~~~~~~~~~~~
+
+The plan's causes against the s15 tables. Every gain is an estimate, for the
+same workload and cycles, in mW of the sign-off figure, with the own SRAM
+estimate in parentheses where it differs. The target is 15% of the energy,
+about 16.2 mW at the same cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14 24
+
+   * - Cause
+     - What the tables show
+     - Gain (estimate)
+     - Fix
+   * - Idle units clocked every cycle
+     - The fit's 1,512 registers draw 7.29 mW with 0.0003 output toggles a
+       cycle, since fit and solve run about 10,800 cycles a field. The
+       output, histogram, BIST, observe and intake registers add 2.6 mW more
+       at under 0.01 toggles a cycle. Their clock leaves carry about 30% of
+       the tree's 10.5 mW of net switching. No register outside the SRAM
+       wrappers sits behind a clock gate.
+     - 9 to 12
+     - A gate for each of these units, enabled while it works, behind the
+       scan wrapper with ``scan_en`` on its test enable.
+   * - Reference reads on all six banks
+     - 38.61 mW (45.65 mW own) for 10,183,920 reads, every bank enabled in
+       92% of the cycles. A read enables all six banks whatever words the
+       lanes need.
+     - 11 to 15 (11 to 15 own), credited with more by the sign-off figure
+     - Enable only the banks whose words the offset's lanes use.
+   * - Registers that hold, in units that work
+     - u_search has 832 enable registers (3.81 mW), u_intake 249
+       (1.11 mW), u_ref_strip 118 and u_cur_strip 100 (1.07 mW together),
+       each clocked in every cycle whether it loads or not.
+     - 2 to 4
+     - Clock gates on the enables of the wider register groups.
+   * - Current block read for every pass
+     - 3,394,560 reads, 832 a block, for a block of 16 words. 3.47 mW in the
+       sign-off figure, 15.4 mW own.
+     - 1 to 3 (12 to 14 own), less the store's own power
+     - A store of the block in registers, loaded once a block, at about
+       106,000 um2 (utilization near 56%).
+   * - Data that toggles unused
+     - The search's logic outside its registers draws 3.45 mW and the
+       reference word assembly's 2.09 mW.
+     - 1 to 2
+     - Hold the adder-tree operands of idle lanes and passes.
+   * - Physical
+     - Clock tree 13.63 mW (1,856 cells), repair buffers 3.96 mW (7,072
+       cells), port buffers 0.89 mW.
+     - 1 to 2
+     - Fewer tree levels and shorter leaves once gates are in; repair with
+       power recovery on paths with room.
+   * - SRAM pins toggling while disabled
+     - Address and data pins of the macros draw under 0.2 mW in all.
+     - under 0.2
+     - None.
+
+The next step should first put clock gates on the idle units, which the
+sign-off figure measures at their real value and which alone come close to
+the target. Enabling only the reference banks that an offset needs is the
+second, recorded with both figures. Gating the enable registers of the
+working units is the third. The block store is weighed last, because of its
+area and because the sign-off figure credits it with little.
+
 Drop budget
 -----------
 

@@ -801,6 +801,18 @@ kept.
      - 847,617
      - 53.7%
 
+   * - f7, s15
+     - 2026-12-21
+     - Baseline of revision 1.3: the 1.2 sources folded, IDCODE version 4, clean build of commit 3dcaed6 with the released flow, make signoff with --record; power breakdown of s15
+     - sign-off, PASS
+     - +0.365
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 851,643
+     - 53.8%
+
 Records
 -------
 
@@ -833,3 +845,4 @@ Records
 - `Revision 1.1 builds (q1 to q5, s9, f5, s10, d2) <q1-revision-1-1.rst>`__
 - `Stream handshakes of revision 1.2 on the testbench (r11b, r11m, r12b1 to r12b5) <r12-handshake-bench.rst>`__
 - `Revision 1.2 change (m1, m2, t1 to t5, s11, s12, f6, s13, s14) <m1-revision-1-2.rst>`__
+- `Baseline of revision 1.3 and its power breakdown (f7, s15) <f7-baseline-1-3.rst>`__
