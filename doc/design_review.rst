@@ -14,8 +14,15 @@ reviewer who had no part in it, from the requirements, the specification and
 the change, and gave W1 to W9. The plan of revision 1.2, the first metal-only
 change, was reviewed before the change and gave X1 to X5, and the change was
 reviewed by a reviewer who had no part in it, from the requirements, the
-specification and the change, and gave Y1 to Y9. Each row names the test or
-run that covers it, and every one of them has run on the present design.
+specification and the change, and gave Y1 to Y9. The plan of revision 1.3,
+a power recovery on new base layers, was reviewed by a reviewer who had no
+part in it and gave Z1 to Z5.
+
+Each row names the test or run that covers it. The rows up to W9 have run on
+the present design. X1 to Y9 concern the metal-only change of release 1.2,
+and their tests ran on release 1.2 (build f6 of commit ``2928385``), where
+the make targets of the change still stand. Z2 and Z3 are covered in the
+second step of revision 1.3, once the lock holds the baseline.
 
 .. list-table::
    :header-rows: 1
@@ -536,3 +543,60 @@ run that covers it, and every one of them has run on the present design.
        both results.
      - ``make rev12-config-limits`` and its negative copy that includes a
        copy of the limits.
+   * - Z1
+     - The plan locked the 1.2 bench before the job and moved the IDCODE to
+       0x44D45001. The bench expects 0x34D45001 in its resets and BIST runs,
+       so bench, gatesim on both netlists and mutants would all fail on the
+       1.3 RTL, and the release could never pass.
+     - high
+     - Two steps. The baseline folds the 1.2 sources and changes the IDCODE
+       in the RTL and in the bench together, the bench's only change beyond
+       the fold; the bench is locked after that lands.
+     - ``signoff run --only design,bench`` on the pair (commit ``dfec36c``,
+       13 of 13 bench items); the baseline's sign-off run s15 (bench, gatesim
+       on both netlists and mutants, IDCODE 0x44D45001 read through the TAP).
+       The lock run on the project belongs to the second step.
+   * - Z2
+     - The power goal stood in the project's own configuration, and the
+       design description was unlocked, so raising the bound, pointing the
+       workload run at another case, or adding a time window or another
+       workload run would pass the lock and the goals.
+     - high
+     - The goal moves into the locked limits with ``[power]`` mode and
+       workload, and the design description is locked with the bench and its
+       cases. A time window in the project's configuration is refused in
+       review.
+     - Covered in the second step (the lock run and ``signoff validate`` on
+       the limits). The baseline's ``[power]`` names mode ``func`` and the
+       workload run by its arguments, with no window.
+   * - Z3
+     - ``power_mw`` is the workload's energy over its duration, and the
+       sources run at full rate, so slower blocks lower the mean power with
+       no energy saved per field.
+     - medium
+     - The bound is on ``workload_energy_nj`` at 0.85 times the baseline's
+       figure, with ``power_mw`` recorded beside it.
+     - Covered in the second step by the power check of 1.3 against the
+       baseline's figures, which run s15 gives (doc/power.rst, section
+       Function power).
+   * - Z4
+     - A locked pending row ``*`` read as an own-check key that no sign-off
+       item row narrows, so a row such as
+       ``motion_estimator:goals:power_mw`` would fail the lock.
+     - medium
+     - Not a fault. The review's lock runs on a copy of the folded project
+       showed a locked ``*`` accepting both kinds of row. The row stays
+       ``*``.
+     - The review's lock runs. The project does not test the sign-off
+       command's lock check itself; the locked list arrives with the second
+       step.
+   * - Z5
+     - The plan measured each fix on a placed database, which has no clock
+       tree and whose power estimates differ from the sign-off figure by more
+       than one fix gains.
+     - low
+     - The baseline is routed in the 1.3 flow, each fix is measured routed
+       with the sign-off power check against it, and placed estimates only
+       rank ideas.
+     - The baseline's routed sign-off run s15 and its breakdown (runs/f7);
+       the record of the fixes in the second step.
