@@ -28,10 +28,22 @@ The pass-through pins sit at the height of the two middle SRAM rows, with
 bus can run straight through. Signals use Metal1 to Metal5 only. TopMetal2 is
 left free over the whole block for the chip's own wiring.
 
-From release 1.1 the die, every pin, the supply pins and straps, the tracks
-and the view LEF (less the pins' antenna figures) are those of release 1.0,
-so a chip laid out around 1.0 takes 1.1 in its place. Every shape of the
-block's GDS lies inside the die, the wells of the row-end cells included.
+From release 1.1 the die, every pin and their order, the supply pins and
+straps, the tracks and the view LEF (less the pins' antenna figures) are
+those of release 1.0, so a chip laid out around 1.0 takes a later revision
+in its place. Every shape of the block's GDS lies inside the die, the wells
+of the row-end cells included.
+
+Revisions
+---------
+
+The design in this tree is the baseline of revision 1.3. Its function is
+that of release 1.2, and its IDCODE reads 0x44D45001 (version 4). It is a
+new build of every layer in the frame of 1.0 and 1.1 above, so a chip takes
+it in the place of an earlier release with a new set of every mask, base
+layers included. The baseline is not a release. Release 1.2 stays the
+current release. Its integration notes stand at its tag v1.2 (commit
+60c377c), and its layout was built from commit 2928385.
 
 Release 1.2 is a metal-only change on the base layers of release 1.1. Its
 GDS equals 1.1's shape for shape on every base layer that the block draws
@@ -56,6 +68,10 @@ The IDCODE reads 0x34D45001 (version 3) in 1.2. The chip's own metal fill
 over the block, on Metal1 to Metal5, must be drawn again for 1.2 and the
 chip's DRC run over it, because the block's wiring on those layers changed.
 
+The kit's DRC rules, the extra ones included, found no marker on the GDS
+of release 1.2 (run d3, 862 rules), as on 1.0 and 1.1. LVS passed in the
+same run. The SRAMs are the kit's black boxes there.
+
 Supply
 ------
 
@@ -65,8 +81,9 @@ taps must land on all ten; their positions and the current of each are in
 the tables at the end. The currents are taken at 1.25 times the greater of
 the functional estimate and the power with every SRAM in BIST, which is the
 larger. ``VDDARRAY!`` of every SRAM is tied to ``VDD``. The fill holds
-5.38 nF of decap cells (158,136 cells in release 1.1) between the rails at
-the typical corner (``make decap-capacitance``).
+5.36 nF of decap cells (157,416 cells, build f7) between the rails at the
+typical corner (``make decap-capacitance``), and 5.38 nF (158,136 cells) in
+releases 1.1 and 1.2.
 
 The static drop of the block's own grid from these pins to its cells, at that
 power, is given at the end too. The chip grid's drop down to the pins adds to
@@ -112,8 +129,8 @@ the other stream's ``valid`` and ``first`` while the block waited. The
 controller then had to keep its own logic on both sides of those paths within
 the port budgets, and no ``ready`` could reach the ``valid`` or ``first`` of
 either stream in the same cycle, because that closed a combinational loop.
-In release 1.2 no path runs from an input port to either ``ready``, and each
-port keeps its own budget.
+From release 1.2 on no path runs from an input port to either ``ready``, and
+each port keeps its own budget.
 
 Clocks and resets
 -----------------
@@ -169,10 +186,10 @@ must come from one source in scan.
 Memory BIST is run through the TAP with the BIST_RUN and BIST_STATUS
 instructions, in 5,253 ``clk`` cycles. The BIST view (``doc/views/bist.txt``)
 gives the TAP sequence, one TCK cycle a line, with the TDO of a passing part.
-The IDCODE value carries a manufacturer field of zero. Each of IDCODE bits
-31 to 1 comes from its own pair of tie cells, so the chip's code can be set
-in the block by a metal-only change that moves the bits' connections within
-their pairs (floorplan document, section Spare cells).
+The IDCODE value carries a manufacturer field of zero. Each of IDCODE bits 31 to 1
+comes from its own pair of tie cells, so the chip's code can be set in the
+block by a metal-only change that moves the bits' connections within their
+pairs (floorplan document, section Spare cells).
 
 In scan the stream data inputs and ``pt_in`` are blocked (the logic reads
 zero), and the six handshake inputs are seen through wrapper registers on
@@ -196,20 +213,24 @@ sensitized path leads to a register's data input. The cones are trees.
      - Before the observe registers (build f3)
      - With them (build o6, release 1.0)
      - Release 1.1 (build f5)
+     - Baseline of 1.3 (build f7)
    * - 264 data pins, pin faults
      - 2,427 of 2,692
      - 804 of 4,996
      - 875 of 5,064
+     - 859 of 5,284
    * - 264 data pins, equivalent faults merged
      - 528
      - 528
      - 529 of 2,345
+     - 528 of 2,348
    * - 6 handshake pins
      - 12
      - 12
      - 12 of 268
+     - 12 of 284
 
-Release 1.2 (build f6) has the same counts, since the change adds no gate
+Release 1.2 (build f6) has the counts of 1.1, since its change adds no gate
 to the input cones.
 
 What remains is the blocking gate of each data pin (its data input stuck at
@@ -258,5 +279,8 @@ Known limits
 
 Pin map, supply taps and insertion delays
 -----------------------------------------
+
+These tables come from the baseline's layout (build f7) and the power
+figure of its sign-off run s15.
 
 .. include:: generated/integration_tables.rst

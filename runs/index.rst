@@ -813,6 +813,18 @@ kept.
      - 851,643
      - 53.8%
 
+   * - d3
+     - 2026-12-21
+     - The kit's extra DRC rules on the final layout of release 1.2 (build f6, 862 rules), decks group alone
+     - DRC and LVS, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 847,617
+     - 53.7%
+
 Records
 -------
 
@@ -846,3 +858,4 @@ Records
 - `Stream handshakes of revision 1.2 on the testbench (r11b, r11m, r12b1 to r12b5) <r12-handshake-bench.rst>`__
 - `Revision 1.2 change (m1, m2, t1 to t5, s11, s12, f6, s13, s14) <m1-revision-1-2.rst>`__
 - `Baseline of revision 1.3 and its power breakdown (f7, s15) <f7-baseline-1-3.rst>`__
+- `The kit's extra DRC rules on release 1.2 (d3) <d3-extra-drc-1-2.rst>`__
