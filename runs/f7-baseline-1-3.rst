@@ -110,7 +110,15 @@ Power
 The workload run is named in the configuration by its arguments
 (``+test=workload +case=r1 +ring``), over the whole run. The power check ran
 it on the final netlist for 1,858,595 ``clk`` cycles, as in s14 to the
-cycle. ``power_mw`` is 107.90 mW, 0.73% below s14 and inside the 2% that
+cycle. Its items in s15:
+
+.. code-block:: text
+
+   annotated     100 % (at least 95), of 175381 pins
+   total         107.9 mW on the run +test=workload +case=r1 +ring, mode func, corner typ_1p20V_25C
+   period/clk    the workload +test=workload +case=r1 +ring runs clk at 8.334 ns, and the mode func signs it off at 8.333 ns
+   note: activity comes from a run without cell delays, so glitch power is left out
+ ``power_mw`` is 107.90 mW, 0.73% below s14 and inside the 2% that
 the plan allows for a new layout. The breakdown of both runs by unit
 (``make power-breakdown``) puts the difference in the clock tree, 0.97 mW
 less switching on its nets, with 0.15 mW more in the hold cells. No unit's
