@@ -118,7 +118,8 @@ cycle. Its items in s15:
    total         107.9 mW on the run +test=workload +case=r1 +ring, mode func, corner typ_1p20V_25C
    period/clk    the workload +test=workload +case=r1 +ring runs clk at 8.334 ns, and the mode func signs it off at 8.333 ns
    note: activity comes from a run without cell delays, so glitch power is left out
- ``power_mw`` is 107.90 mW, 0.73% below s14 and inside the 2% that
+
+``power_mw`` is 107.90 mW, 0.73% below s14 and inside the 2% that
 the plan allows for a new layout. The breakdown of both runs by unit
 (``make power-breakdown``) puts the difference in the clock tree, 0.97 mW
 less switching on its nets, with 0.15 mW more in the hold cells. No unit's
