@@ -139,8 +139,10 @@ content of its inputs changes.
 | `make cases` | the test cases, from the reference model |
 
 The test command is `make ci`; `.ci/run` installs what it needs first. CI
-from a fresh clone of commit `1109299` with an empty `HOME` passed 10 of 10
-steps in 933 s on 15 cores, beside the baseline's sign-off run. `make
+from a fresh clone of commit `87812fe` with an empty `HOME` passed 10 of 10
+steps in 658 s on 15 cores (lock, design, bench with coverage and mutants,
+the flow through placement with its checks, equivalence and the early
+sign-off run among them). `make
 signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`; from a clean
 checkout of commit `3dcaed6` it took 1 h 49 min on 15 cores, 97 minutes of
 it in the sign-off command's routing check.
