@@ -126,8 +126,8 @@ four-state-gate: $(FINAL)/6_final.v
 	BUILD_DIR=$(CHECK_OUT)/four_state_reset scripts/four_state_reset.sh --netlist $(FINAL)/6_final.v
 
 # Every output of the block, cycle by cycle over every bench run, against the
-# baseline RTL of revision 1.3 (commit PORT_BASE)
-PORT_BASE ?= dfec36c
+# RTL of release 1.3 (commit PORT_BASE), its IDCODE value set to the working one
+PORT_BASE ?= 29eae9e
 
 port-compare:
 	BASE=$(PORT_BASE) BUILD_DIR=$(CHECK_OUT)/port_compare scripts/port_compare.sh
@@ -196,7 +196,7 @@ gds-inside-negative: $(FINAL)/6_final.gds $(FINAL)/6_final.def
 # into the logic are listed in SPARE_USE.
 SPARE_CLUSTERS = 122
 SPARE_USE = flow/spare_use.txt
-IDCODE_VALUE = 0x44D45001
+IDCODE_VALUE = 0x54D45001
 
 spare-checks: $(FINAL)/6_final.def
 	python3 scripts/check_spares.py $(FINAL)/6_final.def --clusters $(SPARE_CLUSTERS) --spare-use $(SPARE_USE)

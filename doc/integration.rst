@@ -37,6 +37,13 @@ of the row-end cells included.
 Revisions
 ---------
 
+Revision 1.4 is in work on main. Its baseline keeps the function and the
+frame of release 1.3 and reads IDCODE 0x54D45001 (version 5), the one change
+that a chip can see at the pins, and only through the TAP. Its aim is a
+clock distribution for ``clk`` with a shorter and even insertion delay
+(floorplan document, section Clock tree). Until it is released, the figures
+below are those of release 1.3.
+
 Release 1.3 is the current release (tag v1.3). It lowers the function's
 power: clock gates on the units that idle for most of a field and on the
 working units' register groups, and reference SRAM banks enabled only where

@@ -7,11 +7,12 @@ chip integration, and every number that a check needs stands here once. The
 function behind the ports (search, fit and solve) is defined in the
 specification.
 
-Release 1.3 keeps every port of release 1.2 cycle for cycle. Its clock gates
-and bank selection act inside the block, and the IDCODE version is the one
-visible change. The port comparison of every bench run against the RTL of
-1.2 with version 4 (``make port-compare``) finds no difference outside
-``scan_mode``.
+Revision 1.4 keeps every port of release 1.3 cycle for cycle, and its
+IDCODE version (5) is its one visible change, which shows only through the
+TAP. The port comparison of every bench run against the RTL of release 1.3,
+with that RTL's IDCODE set to version 5 (``make port-compare``), finds no
+difference. Release 1.3 kept every port of release 1.2 in the same way, with
+version 4.
 
 Clocks and resets
 -----------------
@@ -348,7 +349,7 @@ LSB first: ``tap_tdi`` enters the top bit of the selected register and
      - IDCODE
      - identification
      - 32
-     - ``0x44D45001``
+     - ``0x54D45001``
      - no effect
    * - ``0100``
      - BIST_RUN
@@ -379,8 +380,8 @@ LSB first: ``tap_tdi`` enters the top bit of the selected register and
      - Value
    * - ``[31:28]``
      - version
-     - ``0x4`` (``0x3`` in release 1.2, ``0x2`` in release 1.1, ``0x1`` in
-       release 1.0)
+     - ``0x5`` (``0x4`` in release 1.3, ``0x3`` in release 1.2, ``0x2`` in
+       release 1.1, ``0x1`` in release 1.0)
    * - ``[27:12]``
      - part number
      - ``0x4D45``
@@ -394,9 +395,10 @@ LSB first: ``tap_tdi`` enters the top bit of the selected register and
 Each of bits 31 to 1 comes from its own pair of tie cells, one high and one
 low, of which only one is connected. The version and the manufacturer code
 can therefore change by a metal-only change, without new base layers
-(floorplan document, section Spare cells). Version 4 differs from version 3
-in three pairs: bit 30 takes the high cell of its pair, and bits 29 and 28
-the low one.
+(floorplan document, section Spare cells). Version 5 differs from version 4
+in one pair: bit 28 takes the high cell of its pair. Version 4 differed from
+version 3 in three pairs: bit 30 took the high cell of its pair, and bits 29
+and 28 the low one.
 
 BIST run. The run level lives in ``tap_tck`` and is cleared in
 Test-Logic-Reset and by ``tap_trst_n``. The core sees it through a

@@ -5,11 +5,13 @@
 # Runs every bench run of design.json on both, with tb/me_port_signature.sv bound into the block, and
 # compares the signatures of all outputs, taken every 4,096 clk cycles. BASE names the baseline commit.
 # --swap uses FILE for the working RTL file of the same name. To see it fail: make port-compare-negative
+# The baseline's IDCODE value (IDCODE_VALUE in rtl/me_tap.sv) is set to the working one, since the
+# bench expects the working version; each must stand exactly once, or the comparison fails.
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-base=${BASE:-dfec36c}
+base=${BASE:-29eae9e}
 build_dir=${BUILD_DIR:-$root/build/port_compare}
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 jobs=4
@@ -68,6 +70,20 @@ for path in base_design["files"]:
     with open(copy, "wb") as out:
         out.write(show(path))
     base_rtl.append(copy)
+# The one intended difference: the IDCODE value, read only through the TAP
+idcode = re.compile(rb"(localparam logic \[31:0\] IDCODE_VALUE = )32'h[0-9A-Fa-f_]+;")
+tap_base = os.path.join(build, "base_rtl", "rtl/me_tap.sv")
+tap_work = swaps.get("me_tap.sv", os.path.join(root, "rtl/me_tap.sv"))
+base_text = open(tap_base, "rb").read()
+work_text = open(tap_work, "rb").read()
+work_match = idcode.search(work_text)
+if len(idcode.findall(base_text)) != 1 or len(idcode.findall(work_text)) != 1:
+    sys.exit("the IDCODE value does not stand exactly once in both copies of rtl/me_tap.sv")
+with open(tap_base, "wb") as out:
+    out.write(idcode.sub(lambda m: work_match.group(0), base_text))
+print("port_compare: the baseline's IDCODE value set to the working one:",
+      work_match.group(0).decode().split("= ")[1])
+
 work_rtl = [swaps.pop(os.path.basename(path), os.path.join(root, path)) for path in design["files"]]
 for name in swaps:
     sys.exit(f"{name} matches no design file")
