@@ -504,7 +504,8 @@ ci:
 
 # Own checks on the final layout and its hand-off views
 # The energy checks read the power check's output of the sign-off run in
-# $(POWER_RUN), so that run must have ended first.
+# $(POWER_RUN), so that run must have ended first, and the clock figures read
+# the breakdown that the energy check writes.
 # The committed text views are compared last, since a new layout changes them.
 LAYOUT_CHECKS = bench-long layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate \
   scan-shift scan-capture scan-capture-negative input-faults ir-bist views-check views-check-negative \
@@ -512,10 +513,11 @@ LAYOUT_CHECKS = bench-long layout-checks scan-checks hold-area hold-area-negativ
   idcode-ties-negative base-compare base-compare-negative decap-capacitance port-compare port-compare-negative \
   text-views-check
 ENERGY_CHECKS = energy-check energy-check-negative
+CLOCK_CHECKS = clock-figures clock-figures-negative
 
 .PHONY: layout-own-checks
 layout-own-checks: $(LAYOUT_CHECKS)
-checks: $(LAYOUT_CHECKS) $(ENERGY_CHECKS)
+checks: $(LAYOUT_CHECKS) $(ENERGY_CHECKS) $(CLOCK_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
@@ -531,6 +533,9 @@ signoff: all
 	failed=0; wait $$run || failed=1; wait $$checks || failed=1; tail -40 $(BUILD)/signoff/checks.log; \
 	$(MAKE) --no-print-directory $(ENERGY_CHECKS) > $(BUILD)/signoff/energy.log 2>&1 || failed=1; \
 	grep -E "power_breakdown: (PASS|FAIL)|energy-check" $(BUILD)/signoff/energy.log; \
+	$(MAKE) --no-print-directory $(CLOCK_CHECKS) > $(BUILD)/signoff/clock.log 2>&1 || failed=1; \
+	sed -n '/^clock figures of/,/^clock_figures: /p' $(BUILD)/signoff/clock.log | grep -v '^     *[0-9]* clkbuf'; \
+	grep -E "^clock_figures: |^make.*Error" $(BUILD)/signoff/clock.log; \
 	test $$failed -eq 0
 
 # Text views of the scan chains and the BIST, from the final layout
