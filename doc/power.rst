@@ -369,9 +369,11 @@ about 1 mW of clock power in the third fix.
 Both goals were met after the second fix. Repair with power recovery on
 paths with room was tried on the third (run v5): it changed no cell, since
 the flow's setup repair already sizes cells down on paths that meet, and it
-was not taken. The clock tree's depth of 31 to 38 levels comes from the
-repeaters that span the die, not from the gates (runs/v1, section Clock
-tree levels). The other levers were weighed and left: the block store (12
+was not taken. A register of release 1.3 stands 31 to 38 cells below the
+``clk`` port, most of them inverters of the repeater trunk that spans the
+die, and the gates do not set that depth (runs/v1, section Clock tree
+levels). The count comes from the timing graph of a rebuild of build f9
+(``make clock-figures``). The other levers were weighed and left: the block store (12
 to 14 mW on the own estimate, at about 106,000 um2 and a utilization near
 56%) and the SRAM pins (under 0.2 mW). The reference strip's
 lane and window registers (10.6 mW with their logic) load in every cycle of

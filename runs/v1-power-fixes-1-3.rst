@@ -149,13 +149,20 @@ Clock tree levels
 -----------------
 
 The tree of ``clk`` in release 1.3 (build f9, clock tree step) has 2,337
-buffers for 6,673 sinks, 1,396 of them leaf buffers, a path depth of 31 to
-38 and 215,347 um of wire. The depth comes from the repeaters that span the
-3.2 mm die at the tree builder's buffer distance of 151.2 um, which it
-reports as the least that does not deepen the tree (CTS-0916) and cannot
-keep everywhere (CTS-0945). Fewer levels would need longer spans between
-repeaters; the gates do not set the depth. No tree with other settings was built for 1.3, since both
-goals were met; the tree's 10.80 mW (v4) stays the third largest row.
+buffers and inverters for 6,673 sinks, 1,396 of them leaf buffers, a path
+depth of 31 to 38 in the tree builder's report and 215,347 um of wire. The
+cell count from the timing graph of a rebuild of f9 (``make
+clock-figures``, added in revision 1.4) gives the same 31 to 38 cells from
+the port to a register's clock pin, median 36. Of the 2,695 cells on those
+paths, 2,237 are inverters of 40 to 120 ps each at the slow corner, 134
+buffers and 324 clock gates and copies, so the count fits the mean arrival
+of 2.585 ns. The depth comes from the repeaters that span the 3.2 mm die at
+the tree builder's buffer distance of 151.2 um, which it reports as the
+least that does not deepen the tree (CTS-0916) and cannot keep everywhere
+(CTS-0945). Fewer levels would need longer spans between repeaters; the
+gates do not set the depth. No tree with other settings was built for 1.3,
+since both goals were met; the tree's 10.80 mW (v4) stays the third largest
+row.
 
 Clock tree of v1
 ----------------
