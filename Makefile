@@ -482,6 +482,13 @@ energy-check-negative:
 negative-checks:
 	BUILD_DIR=$(BUILD) python3 scripts/negative_checks.py
 
+# The survivors of the mutant check written by hand into copies of the RTL:
+# the one with a test must fail it, the others must pass every bench run
+# (about 10 minutes, so not in CI).
+.PHONY: hand-mutants
+hand-mutants:
+	BUILD_DIR=$(BUILD)/hand_mutants scripts/hand_mutants.sh
+
 # CI: each step runs, and the last line counts them
 
 # Lock, design, bench, coverage and mutants on the sources; the ports cycle by

@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model.motion_model import BLOCKS, MotionEstimator, Settings  # noqa: E402
+from model.motion_model import BLOCKS, MotionEstimator, Settings, block_coords, predict  # noqa: E402
 from model.scenes import Scene, SceneObject  # noqa: E402
 
 COMMAND = "python3 model/make_cases.py --out tests/cases"
@@ -127,6 +127,26 @@ def case_singular():
             for f in range(3)]
 
 
+def case_rounding():
+    # Field 0 has four regions of different motion, and the plane that the fit
+    # lays through them predicts -2.5034 lines at block 75 (bx 15, by 1), just
+    # past the rounding boundary, so the global candidate there is (0, -3). In
+    # field 1 a strip of that row from block 75 on moves by (0, -7), which only
+    # a candidate at -3 or below reaches. Every other block stands still.
+    motions = ((0, -2), (2, -1), (1, 1), (3, 2))
+    scenes = []
+    for f in range(3):
+        step = min(f, 1)
+        objects = [band(480, 0, 960, 136, motions[1], 1631, step),
+                   band(0, 136, 480, 270, motions[2], 1632, step),
+                   band(480, 136, 960, 270, motions[3], 1633, step)]
+        if f == 2:
+            objects.append(SceneObject(240, 8, 480, 16, 0, -9, 118))
+        scenes.append(Scene(pan_x=motions[0][0] * step, pan_y=motions[0][1] * step, seed=118,
+                            objects=objects))
+    return scenes
+
+
 CASES = {
     "pan": (case_pan, None, FULL_RATE),
     "vpan": (case_vpan, None, FULL_RATE),
@@ -142,6 +162,7 @@ CASES = {
     "r7": (case_r7, None, 0),
     "r9": (case_r9, None, FULL_RATE),
     "singular": (case_singular, None, 0),
+    "rounding": (case_rounding, None, 0),
 }
 
 
@@ -188,7 +209,30 @@ def report_singular(results):
     return "; ".join(lines)
 
 
-REPORTS = {"r1": report_r1, "r9": report_r9, "singular": report_singular}
+def report_rounding(results):
+    # Blocks among the 120 that the bench checks in field 1 whose vector only
+    # the global candidate reaches, where the model's line prediction lies
+    # within 1/64 line of a rounding boundary
+    result = results[1]
+    bx, by = block_coords()
+    predicted = predict(results[0].model.b, bx - 30, by - 17)
+    offset = (predicted + 2048) % 4096
+    distance = np.minimum(offset, 4096 - offset)
+    blocks = []
+    for b in range(120):
+        if result.best_candidate[b] != 1 or distance[b] > 64:
+            continue
+        others = np.delete(result.candidates[b], 1, axis=0)
+        reach = (np.abs(result.dx[b] - others[:, 0]) <= 8) & (np.abs(result.dy[b] - others[:, 1]) <= 4)
+        if not reach.any():
+            blocks.append(b)
+    if not blocks:
+        raise SystemExit("rounding: no block of field 1 depends on the rounding of the global candidate")
+    return "field 1 vectors that only a global candidate near a rounding boundary reaches: " + ", ".join(
+        f"block {b} ({distance[b] / 4096:.4f} line from the boundary)" for b in blocks)
+
+
+REPORTS = {"r1": report_r1, "r9": report_r9, "singular": report_singular, "rounding": report_rounding}
 
 
 # case file

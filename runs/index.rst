@@ -945,3 +945,4 @@ Records
 - `The kit's extra DRC rules on release 1.2 (d3) <d3-extra-drc-1-2.rst>`__
 - `Power fixes of revision 1.3 (v1 to v5) <v1-power-fixes-1-3.rst>`__
 - `Release 1.3 and the kit's extra DRC rules on it (f9, s16, d4) <f9-release-1-3.rst>`__
+- `Tests for the mutant survivors of release 1.3 (k0 to k2) <k1-survivor-tests.rst>`__

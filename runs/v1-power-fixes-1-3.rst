@@ -267,7 +267,11 @@ revision 1.3 added:
      - the solver's sign flip enabled outside ``COLLECT``
      - a case whose fit has a negative determinant in an intermediate step
 
-The bench is locked for revision 1.3, so these tests are not added. The
+The bench is locked for revision 1.3, so these tests are not added.
+Revision 1.4 worked each survivor through the RTL (runs/k1): only the row
+accumulator's bit (29) shows at a port, and it now has a test. The other
+five change nothing at any port in function, so the tests proposed above
+for them could not fail. The
 power-only mutants of the new logic, an enable stuck high, change no port;
 the sign-off power check would show each of them, and the port comparison
 does not.
