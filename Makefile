@@ -8,6 +8,7 @@ CONFIG = signoff/$(DESIGN).toml
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/clock_trial.mk
 include flow/flow.mk
 
 # The hand-off views come from the final layout, that of the ECO stage on
