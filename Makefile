@@ -549,4 +549,5 @@ signoff: all
 # Text views of the scan chains and the BIST, from the final layout
 include flow/text_views.mk
 include flow/clock_figures.mk
+include flow/clock_plan.mk
 

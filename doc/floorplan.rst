@@ -298,14 +298,25 @@ behind it, with a line to each of its leaf buffers:
    ``u_intake`` magenta, ``u_out`` cyan, ``u_hist`` brown, ``u_mbist``
    purple, the SRAM wrappers olive; registers behind no gate grey.
 
-Every gate stands 31 or 32 buffers below the ``clk`` port, at the foot of
-the trunk of repeaters that spans the die, and its own tree is 2 to 5
-buffers deep. Each copy sits among its registers, at a median distance of
-12 to 177 um by gate and at most 372 um; the SRAM wrappers' clock gates
-stand at their macro clock pins (runs/f9, section Clock gates against
-their leaves).
+In release 1.3 every gate stands 31 or 32 cells below the ``clk`` port, at
+the foot of the trunk that spans the die, and its own tree is 2 to 5 cells
+deep. Each copy sits among its registers, at a median distance of 12 to 177
+um by gate and at most 372 um; the SRAM wrappers' clock gates stand at their
+macro clock pins (runs/f9, section Clock gates against their leaves).
 
-.. list-table:: Clock arrival at the rising-edge registers after routing and the ECO, without derates (views of build o6)
+``make clock-figures`` counts the cells on every register's clock path from
+the timing graph. Most of the tree's cells are inverters of 40 to 120 ps
+each at the slow corner, so the count is not a count of buffers. In release
+1.3 (a rebuild of build f9) a register stands 31 to 38 cells below the port,
+the same range as the tree builder's own report of path depth, and 2,237 of
+the 2,695 cells on those paths are inverters, 134 buffers and 324 clock
+gates and copies. The layout of record, the baseline of revision 1.4 (build
+f11, the same flow on new placement), has 23 to 32 cells on a register's
+clock path, with the gates and copies 23 to 27 cells below the port, and a
+later mean arrival, because its trunk uses more small inverters and
+buffers.
+
+.. list-table:: Clock arrival at the rising-edge registers and SRAM clock pins after routing and the ECO, without derates (views of build f11; ``clk`` of release 1.3 from a rebuild of build f9)
    :header-rows: 1
 
    * - Clock
@@ -314,23 +325,29 @@ their leaves).
      - Typical corner (ns)
      - Fast corner (ns)
    * - ``clk``
-     - 6,625
-     - 2.43 to 3.53, mean 2.64
-     - 1.54 to 2.21, mean 1.66
-     - 1.05 to 1.48, mean 1.13
+     - 6,657
+     - 2.283 to 3.024, mean 2.781
+     - 1.409 to 1.870, mean 1.716
+     - 0.925 to 1.229, mean 1.125
+   * - ``clk``, release 1.3
+     - 6,657
+     - 2.130 to 2.950, mean 2.585
+     - 1.332 to 1.850, mean 1.626
+     - 0.902 to 1.237, mean 1.098
    * - ``ring_clk``
      - 44
-     - 0.348 to 0.353
-     - 0.217 to 0.224
-     - 0.145 to 0.153
+     - 0.305 to 0.309
+     - 0.194 to 0.198
+     - 0.133 to 0.138
    * - ``tck``
      - 77
-     - 1.010 to 1.025
-     - 0.635 to 0.650
-     - 0.421 to 0.440
+     - 0.476 to 0.489
+     - 0.299 to 0.319
+     - 0.203 to 0.228
 
-The clock tree has 1,763 buffers and inverters besides the 30 SRAM clock
-gates (census of build o6).
+The clock trees of build f11 have 2,325 cells, the clock gates and their
+copies included (``make census``). The paths of ``clk`` hold 2,293 of them:
+1,761 inverters, 227 buffers and 305 clock gates and copies.
 
 The spread of ``clk`` is the gated capture flops. A scan chain that starts
 or ends at a capture flop makes it a port register, which sign-off holds
@@ -347,6 +364,275 @@ reads the scan shift and capture constraints as modes of their own, so that
 hold is mended in all three modes at both corners. Hold is repaired with a
 margin of 0.1 ns, because the SRAMs ask for a hold time of 0.4 ns (fast) to
 1.0 ns (slow) on ``A_DIN`` and ``A_ADDR``.
+
+Revision 1.4: a distribution of ``clk`` designed for the floorplan (plan)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the change plan of revision 1.4. The flow still builds the tree of
+release 1.3 described above. On the baseline of revision 1.4 (build f11,
+the 1.3 flow on the RTL of IDCODE version 5) that tree puts every register
+23 to 32 cells below the ``clk`` pin. Its sign-off run s19 gives a mean
+arrival of 2.748 ns at the slow corner and a port-register skew of 479 ps
+(the views without derates give 2.781 ns and 498 ps), and the clock tree
+row of its power breakdown is 9.64 mW. In 1.4 a distribution placed by a
+script of its own carries the clock through a spine to taps in the two
+bands, through one level of buffers below every tap to the gate copies, and
+to leaves of their own for the registers behind no gate. The tree builder
+grows only the trees behind the gate copies. The ``ring_clk`` and ``tck``
+trees stay as they are.
+
+``make clock-plan`` (``scripts/clock_plan.py``) makes the derivation and
+writes the tables at the end of this section. It reads the baseline's final
+DEF, views, sign-off run and power breakdown, the kit's slow and typical
+Liberty, the technology LEF, the flow's extraction rules and the function
+constraints, and finds the pin, the SRAM rows, the bands, the channels, the
+rails, the supply grid and the pass-through tracks by query. What the tree
+builder grows below the copies cannot be derived from the cells alone, so
+we take those figures from trial x1, a tree built on a copy of the
+baseline's placement. The derivation writes every cell that the spine script would
+place with its net (``make clock-plan-placement``), the trial places them
+and runs the tree builder with the settings of step 4 below, the derivation
+then writes the leaves, pads and spare leaves of step 5 from the trial's
+arrivals (``make clock-plan-alignment``), and the trial places those too.
+``make clock-plan-trial`` runs all of it on the baseline's placement, with
+the trial's two router sessions in ``scripts/clock_trial/``, and then the
+derivation. On build f11 it gave the tables of trial x1, first built on
+build f10, figure for figure.
+The derivation checks that the trial holds its cells, and it stops on a
+missing or unparsable input, on a net with more than eight loads, on a
+spine leg too near the grid or the bus, and on an energy model more than
+10% off the baseline's measured tree (``make clock-plan-negative`` shows
+each). Trial timing uses placement parasitics at the slow corner without
+derates, with each register's time below its tap added to the derivation's
+arrival at that tap, because the trial estimates the spine without its
+wide rule.
+
+Spine. The pin stays where the frame has it, at the west end of the row 4
+opening. A buffer B1 beside it drives a trunk 397 um north on Metal4 into
+the middle of band S and 60 um west on Metal5 to B2, which stands midway
+between the two channel branches. B2 drives two arms of 552 um along the
+middle of band S to B3 at the foot of each channel, so that both channels
+are fed from points of equal delay. Each B3 drives the branch up its channel
+(798 um on Metal4, in the middle of the channel's rows outside the stage
+strip of the pass-through bus) and the two B4 of band S beside it. The two
+B4 of band N stand at the top of the branch. Each of the eight B4 drives
+one arm along the middle of its band, out to the die edge or in toward the
+middle of the die, and the taps hang on the arm wire 250 um apart. Every
+tap is therefore four spine buffers from the pin. The derivation tries
+``sg13g2_buf_4``, ``_8`` and ``_16`` at each of B1 to B4 and keeps the
+combination whose last tap is earliest with every slew under 150 ps, which
+is ``sg13g2_buf_16`` throughout, 12 cells in all.
+
+Wires. The spine nets get a non-default rule of double width and double
+spacing, 0.40 um wide and 0.42 um apart, on Metal4 for the north-south legs
+and Metal5 for the east-west ones. The flow's extraction rules, with which
+sign-off also extracts, hold a single width of 0.20 um, so the derivation
+counts the spine at the resistance of that width (0.44 ohm/um) and gains
+from the spacing only. The real wire has about half that resistance.
+
+Clearance. The Metal5 legs run midway between two rails, at y = 402.57 um
+in band S and 1,200.15 um in band N. Every rail carries a via stack under
+each TopMetal1 strap, whose Metal5 pad is 0.62 um tall, so a leg on the
+rail's track would pass 15 nm over the rule's spacing and would have to jog
+at every strap. Midway, the leg keeps 1.38 um from every pad. The derivation
+measures the gap from every leg to the grid's shapes on its layer (vias
+included, from the DEF's own via definitions) and stops under 0.42 um. It
+also stops if a Metal5 leg falls among the 136 bus tracks (y = 610.26 to
+992.46 um), which the legs in the bands never do. The channel branches cross
+rows 2 and 3 on Metal4, 4.45 um from the nearest grid shape.
+
+Spine timing. Each buffer's delay and slew come from the slow Liberty's
+tables at its whole load (wire, pins and the other arms of the same buffer)
+and its input slew. The wire adds the Elmore delay of the arm taken as a
+ladder of its legs and loads. The taps see the clock at 0.849 to 0.971 ns
+with slews up to 123 ps (table Spine stages). The band N taps come about
+45 ps after those of band S, because they sit behind the channel branch.
+
+Taps, the level below them and the ungated leaves. The spine script places
+all of these, with the derivation's cells and places, so the plan builds
+what the derivation prices. Every gate copy and every ungated register goes
+to its nearest tap. The taps stand 250 um apart, so that the nets of the
+level below a tap stay within about 250 um, and the copies stand on a
+200 um grid, which gives a copy fewer registers, and so fewer cells below
+it, than the 250 um grid of release 1.3. The ungated registers get leaves of at most seven, one
+slot being kept for a spare flop, and the port registers among them get
+leaves of their own (156 leaves, 57 of them for port registers). Each tap
+drives one level of buffers, at most eight, and each level buffer drives at
+most eight copies or leaves, the leaves of port registers again on level
+buffers of their own (82 level buffers). Every tap therefore has the same
+depth, and every net the same bound on its load. Level buffers and leaves
+take the smallest buffer that keeps the net's slew under 150 ps, because a
+larger one draws power on every cycle. The taps are evened out by the size
+of the tap cell alone, each sized so that its copies and leaves see the
+clock as near the middle tap (1.329 ns) as the cells allow. The arrival at
+the copies and leaves then spans 1.204 to 1.407 ns. The taps on the short inner
+arms of band S stay early, because no cell within the slew limit slows them
+further, and the port registers below them are aligned with the rest.
+
+SRAM clock gates. They hang on taps of their own on the arm beside their
+macro's clock pin, instead of on a level buffer, so that the macro clock
+arrives ahead of its capture registers, which the read paths need (0.11 to
+0.45 ns ahead in the trial). Two gates whose clock pins stand within 60 um
+of each other along one arm share a tap, so 15 gates take 9 taps. With a tap
+each, the band S east outer arm would drive taps 13 to 16 and the taps of
+``u_hist_bank`` and ``u_vec_bank0`` to ``u_vec_bank3``, nine loads, and the
+derivation stops on that (its negative). Shared, the arm drives seven.
+
+Fanout. The derivation counts the loads of every spine net, tap net, level
+buffer and leaf, and stops at more than eight, the Liberty's limit, which
+sign-off's electrical check also holds on clock nets. The builder never
+sees these nets, so nothing else would repair them. In the trial no net of
+``clk`` drives more than eight loads (table Loads).
+
+Below the copies. The copy step places a copy of each gate on a 200 um grid
+(327 gates and copies), and the tree builder then runs on the output nets of
+the gates and copies only. The trial gives it ``sg13g2_buf_2`` and ``_4``
+alone, ``sg13g2_buf_2`` at the leaves, clusters of seven sinks within
+120 um, a buffer distance of 500 um, a slew bound of 150 ps, a skew bound of
+zero, no inverters and no further copies of the gates, and the fanout limit
+of 8 (the tree builder's options are in ``tools/``). It built 1,770 cells
+(1,430 ``sg13g2_buf_2`` and 340 ``sg13g2_buf_4``) with 0 to 4 cells below a
+copy, and 0.16 to 0.98 ns from a copy's clock pin to its registers (table
+Below the gates and copies). The builder leaves about four registers on a
+leaf, not seven. In runs of the tree builder alone on the same copies, a
+cluster diameter of 120 um cut its cells from 1,827 (no diameter given) to
+1,770, and one of 60 um raised them to 2,441.
+
+Port registers. These are the 637 register clock pins of ``clk`` that the
+function mode's audit of the baseline's sign-off run lists (timing of mode
+``func`` at the slow corner), which are also the ones that sign-off's port
+skew measures. After the tree builder the trial puts them 504 ps before to
+178 ps after the mean, the ungated ones early because they skip a copy and
+its tree, and those behind a few deep copies late. The alignment step brings them
+within 100 ps of the mean from both sides, aiming at 50 ps:
+
+* A port register behind a gate that arrives more than 100 ps after or
+  before the mean moves onto a leaf of its own, hung on the copy or on a
+  cell of the copy's tree above its old leaf and sized for the mean, with
+  pads in front where even that is early. Where more than one such leaf
+  comes from one copy, the leaves hang on one buffer of their own, so that
+  the weak gate cell takes one load more. The derivation counts the delay
+  that the added load costs the cell it hangs on, and every register below
+  that cell.
+* Early ungated port registers get pads in series (``sg13g2_dlygate4sd1_1``
+  to ``_3``) in front of the highest cell of the plan that serves port
+  registers only, which is their level buffer.
+
+Chain ends are port registers like the others (``scan_in`` and ``scan_out``
+are timed at the pin in function), so the chain-end step of release 1.3 is
+dropped. The derivation predicts the port registers at 97 ps before to
+70 ps after a mean of 1.824 ns, and trial x1 with the alignment in place
+measures 113 ps before to 68 ps after a mean of 1.847 ns, against the
+200 ps target. The step adds 33 leaves and buffers and 27 pads.
+
+Cell count. The count is taken from the trial's cells from the ``clk`` port
+to each register clock pin, every buffer, pad, gate and copy counted, pads
+in series each as one (the port's driving cell is outside the block). The
+registers stand 7 to 11 cells below the port, the deepest behind the
+reference window's gate (four spine buffers, tap, level, copy and four
+cells of the builder), against the limit of 14.
+
+Spare flops. After the tree builder, 58 of the 122 spare flops have no real
+ungated leaf with a free slot within 150 um. Spare leaves are then placed
+from the leaves that the trial holds, each where it reaches the most of
+these flops, and hung directly on the nearest tap net with room: 28
+``sg13g2_buf_2``, which bring every spare flop within 148 um. A spare leaf's
+output stays open until a change hangs a spare flop on it.
+
+Power. The tree's row of the power breakdown is counted at the typical
+corner, 1.2 V and 120 MHz. The model charges every net twice its switched
+capacitance a cycle and every cell the kit's internal energy at its load,
+with the wire of the nominal rules on the spine and the baseline's clock
+wire per um below the taps. It is calibrated on the baseline's own tree,
+cell by cell, against the power of every instance in sign-off run s19. The
+part that always runs is modelled at 4.83 mW against 4.78 mW measured. Each
+gate family (a gate, its copies and every cell behind them) gets its
+measured share of its modelled power with the gate open, which ranges from
+0.00 (``u_out``) and 0.01 (``u_fit``) to 0.90 (the reference strip's window
+and lane gates). Priced with the wire spanned over its pins, as the plan is
+priced, the baseline's tree of ``clk`` comes to 9.80 mW against the 9.57 mW
+measured, 2.3% high, and the derivation stops if that error exceeds 10%.
+Trial x1 with the alignment and spare leaves, on the derivation's spine,
+comes to 9.53 mW for ``clk``, and with the other trees as measured the row
+comes to 9.60 mW against the baseline's 9.64 mW (9.38 mW with the 2.3%
+taken off).
+
+Steps. The flow of 1.4 runs the clock steps in this order:
+
+#. The constraints, as now, with the scan shift and capture scenes.
+#. The gate copies on the 200 um grid, and the SRAM clock gates in front of
+   their clock pins (``flow/clock_gates.tcl``, its pitch changed and
+   nothing else).
+#. The spine script. Like the derivation it finds the pin, the SRAM rows,
+   bands, channels, rails and stage strips by query. It places B1 to B4,
+   the taps, the SRAM taps, the level below each tap and the ungated leaves
+   with the derivation's cells and places, hangs every ungated register,
+   SRAM clock gate and gate copy on its net, gives the spine nets the rule
+   of double width and spacing (``create_ndr``, ``assign_ndr``) and puts
+   ``set_dont_touch`` on every cell that it places. The spine is drawn in a
+   picture of its own.
+#. The tree builder on the output nets of the gates and copies only
+   (``clock_tree_synthesis -clk_nets``), with the settings of the trial
+   above. The skew bound of zero asks for no skew on purpose and keeps
+   repair off the tree, and no useful skew is allowed, so no port register
+   is moved for a data path. The options that only the router's tree
+   builder takes go into the tools' make include, as in the trial, and the
+   flow's settings keep to OpenROAD's. The skew bound that the flow of 1.3
+   gives in its settings moves there too.
+#. The alignment: late and early port registers behind gates onto leaves
+   of their own, pads in front of early ungated port registers, then the
+   spare leaves from the real ungated leaves, on the tap nets.
+   ``set_dont_touch`` then goes on the new cells and on every net of the
+   plan.
+#. The constraints read again, because the port budgets count from the mean
+   arrival, which moves from 2.75 to about 1.85 ns, and the reference
+   register is the one nearest the new mean.
+#. Setup repair.
+#. Hold repair in all three modes at both corners, with the scan flops held,
+   as now.
+
+The new cells are named ``clock_spine_*``, ``clock_tap_*``, ``clock_pad_*``
+and ``clock_leaf_*``. The breakdown's clock tree row counts the leaves by
+their name already, and its name pattern is extended to the spine, taps and
+pads in the same change.
+
+Consequences. The chip balances to the block's insertion delay, which falls
+from about 2.75 to 1.85 ns at the slow corner, so the insertion table in the
+integration notes changes, and so does the register that the port budgets
+count from. In scan the tester drives every input at its pin, and the mean, with the
+port registers, moves about 0.9 ns earlier, so their hold needs shrink by
+about as much, and most of the hold delay on those inputs falls away in
+repair and the ECO. The chains, lockup latches and the 200 um
+hop limit stay, since no register moves. The macro clocks arrive ahead of
+their capture registers, so the read paths keep their slack and the paths
+into the SRAMs lose as much setup, which their timing reports must show.
+The registers spread over 1.35 to 2.24 ns in the trial against 2.28 to
+3.02 ns in the baseline's views, so paths between early ungated and late
+gated registers see about the skew they see now. The spare check counts only clock leaves
+that reach a register today, and it must also count a buffer of ``clk``
+that drives nothing as a leaf with free slots.
+
+Risks. These are the places where the plan leaves little room:
+
+* Power. The row comes to 9.60 mW against 9.64 mW, 0.4% of room on the
+  model, which runs 2.3% high on the baseline. The trial's wire is spanned
+  over placed pins, not routed, and the level below the taps (1.54 mW) is
+  the part that placement could move most.
+* Port skew. Trial x1 measured 113 ps on its early side against a
+  prediction of 97 ps, because moving late registers slows the copies above
+  them and so moves the mean. The routed tree and sign-off's extraction will
+  move each register again, by tens of ps.
+* Placement. The trial legalized some cells of the plan up to 58 um from
+  their derived place. The spine script must find legal sites near each
+  place, or its timing drifts from the tables.
+* Delay cells. The pads are delay cells in the clock path, which carry
+  the 5% derates on 0.28 to 0.65 ns each, up to 33 ps each way on the
+  padded registers.
+* Resistance. Sign-off extracts the spine with the nominal rules. The kit's
+  maximum rules give Metal4 and Metal5 0.52 against 0.44 ohm/um, which adds
+  under 10 ps to an arm whose wire takes 45 ps at most.
+
+.. include:: generated/clock_plan.rst
 
 Routing
 -------
