@@ -19,13 +19,22 @@ a power recovery on new base layers, was reviewed by a reviewer who had no
 part in it and gave Z1 to Z5. Its change plan (the specification, section
 Power recovery) was reviewed before the RTL by a reviewer who had no part in
 it, from the requirements, the specification and the interface document
-alone, and gave Z6 to Z11.
+alone, and gave Z6 to Z11. The plan of revision 1.4, a distribution of
+``clk`` designed for the floorplan, was reviewed by a reviewer who had no
+part in it and gave K1 to K5. Its change plan (floorplan document, section
+Clock tree) was reviewed before the flow changed by a reviewer who had no
+part in it, from the requirements and the plan, who worked cases through it,
+recomputed its budgets from the kit's slow Liberty and built trial trees on
+the baseline's placement, and gave K6 to K13. K14 came from the cell count
+of the clock paths on a rebuild of release 1.3.
 
 Each row names the test or run that covers it. The rows up to W9 have run on
 the present design. X1 to Y9 concern the metal-only change of release 1.2,
 and their tests ran on release 1.2 (build f6 of commit ``2928385``), where
 the make targets of the change still stand. Z1 to Z11 are covered by the
-runs of revision 1.3 named in their rows.
+runs of revision 1.3 named in their rows. K1 to K14 are covered by the
+baseline of revision 1.4 where their rows say so, and otherwise by the runs
+of its release.
 
 .. list-table::
    :header-rows: 1
@@ -668,3 +677,181 @@ runs of revision 1.3 named in their rows.
        over every bench run stands as an own check.
      - ``make port-compare`` in CI and in the release's own checks, and
        its negative copy.
+   * - K1
+     - The pin to the farthest tap is about 2,835 um. With a buffer at every
+       tap 300 um apart the spine alone takes 1.2 to 1.4 ns, the scan clock
+       gate 0.38 to 0.43 ns, and a fit register five cells below its copy
+       arrives near 2.8 ns in 18 cells. Even with long spine stages the mean
+       comes to about 1.9 ns with the gated and ungated registers balanced,
+       so a mean of 1.8 ns could not be met.
+     - high
+     - At most four spine buffers from the pin to the farthest tap, taps hung
+       on the spine wire, gate copies that drive their leaves with few
+       levels, padding only where a port register is early. The mean target
+       is 2.0 ns, and the derivation is written before the flow changes.
+     - The derivation in the floorplan document (``make clock-plan``); trial
+       trees on the baseline's placement; ``make clock-figures`` on the
+       release's routed database.
+   * - K2
+     - The records gave the 1.3 tree a depth of 31 to 38, the tree builder's
+       figure, which was taken for a count of buffers and judged impossible
+       at the 2.585 ns mean measured. K14 shows the count to be right.
+     - medium
+     - The baseline step counts the cells on every register's clock path
+       from the timing graph and restates the depth of 1.3 with that
+       script. The target is at most 14 cells.
+     - ``make clock-figures`` on the baseline (build f10, 23 to 32 cells) and
+       on a rebuild of release 1.3 (31 to 38), and its negative.
+   * - K3
+     - The post-tree step moves each chain end under a gate onto a
+       ``sg13g2_buf_8`` straight behind that gate or copy. Once the gated
+       registers are balanced, a chain end under a fit copy skips about
+       0.84 ns of its five cells and arrives about 0.65 ns before the mean,
+       over both the 200 ps target and the 500 ps limit.
+     - medium
+     - The chain-end step is dropped in 1.4 and chain ends are balanced with
+       the other port registers. The macro clocks may arrive before their
+       capture registers where the read paths need it.
+     - The port-register skew of ``clk`` in the release's sign-off run at
+       every corner; the read paths' slack in its timing reports.
+   * - K4
+     - Only 966 registers are ungated and the tree builder grows leaves only
+       over sinks, so the spare flops that stand more than 150 um from an
+       ungated leaf (47 in release 1.3, 964 um at most) would stay so under
+       any tree.
+     - medium
+     - Each spare cluster without an ungated leaf within 150 um gets an
+       ungated leaf buffer on the nearest tap, and the tree's power target
+       counts them. The power target is no rise over the baseline.
+     - The spare reach of ``make clock-figures`` on the release; the power
+       breakdown's tree row against the baseline's.
+   * - K5
+     - The survivor tests were keyed to the mutant numbers of run s16, but
+       the mutant check numbers its draw on the design it is given, and the
+       baseline changes the RTL (IDCODE version 5).
+     - low
+     - Each survivor is named by file, line and change; the mutant check
+       runs on the version-5 RTL with the new tests, and each survivor of
+       that draw is caught or listed with the reason that no port shows it.
+     - runs/k1 (runs k0 to k2, ``make hand-mutants``); the mutants of the
+       baseline's sign-off run.
+   * - K6
+     - The plan priced one level of small buffers below each tap, but the
+       tree builder, given the taps, built its own trees below them: on a
+       trial on the baseline's placement it built 1,649 cells, most of them
+       ``sg13g2_buf_8`` and ``_16``, 0 to 3 levels below a tap, with port and
+       other registers mixed in 41 leaves. Priced with the plan's own model
+       that tree drew about 16 mW against the baseline's 9.6 mW, and other
+       settings of the builder did not bring it under the baseline.
+     - high
+     - The spine script places the taps, the level of buffers below each tap
+       and the ungated leaves with the derivation's cells and places, port
+       registers on leaves of their own, so the plan builds what it prices.
+       The tree builder runs only on the gates' and copies' output nets, with
+       the smallest buffers, and what it builds there comes from trial x1.
+       The derivation's energy model is held to within 10% of the baseline's
+       measured tree.
+     - ``make clock-plan-trial`` on the baseline's placement (trial x1) and
+       ``make clock-plan``, whose calibration stops above 10%
+       (``make clock-plan-negative``); the tree row of the release's power
+       breakdown against the baseline's.
+   * - K7
+     - The plan gave the port registers -99 to +162 ps, but in the trial they
+       came 547 ps early to 244 ps late before padding, and padding cannot
+       help a late register. The latest was a chain end behind a copy of the
+       reference window's gate, two builder cells above and three below it,
+       and the trees below different taps were not balanced against each
+       other.
+     - high
+     - Port registers are aligned from both sides after the tree: a late or
+       early one behind a gate moves onto a leaf of its own higher in its
+       copy's tree, sized for the mean, and early ungated ones get pads
+       before their level buffer. The taps are evened out by the size of the
+       tap cell, and every tap has the same depth. Trial x1 measured 113 ps
+       early to 68 ps late.
+     - The alignment in trial x1; ``make clock-figures`` and item
+       ``port_skew/func/slow_1p08V_125C/clk`` of the release's sign-off run.
+   * - K8
+     - The band S east outer spine buffer drove nine loads (four taps and the
+       taps of five SRAM clock gates), and in the trial the builder hung 9 to
+       11 leaves straight on five taps, over the Liberty's fanout limit of 8
+       that sign-off holds on clock nets. Nothing repairs the spine's nets.
+     - medium
+     - The derivation counts the loads of every spine, tap, level and leaf
+       net and stops above eight. SRAM clock gates within 60 um along one
+       arm share a tap (15 gates on 9 taps), and the level below each tap is
+       placed by the script.
+     - ``make clock-plan-negative`` (a tap for every SRAM gate stops it at
+       nine loads); the loads table of trial x1; sign-off's electrical check
+       on the release.
+   * - K9
+     - The plan set its 9.69 mW against 10.80 mW, the tree of release 1.3,
+       while the baseline of 1.4 draws 9.64 mW, so the plan was over its
+       target. Its share of 47% for the part behind the gates mixed two
+       layouts (37% on the baseline's own row), and one share for every gate
+       is unsound: measured over modelled power runs from 0.02 (``u_out``) to
+       0.94 (the reference strip's lanes).
+     - medium
+     - The baseline is the tree row of the baseline's breakdown (run s18, the
+       same layout as the record run s19), read from its JSON, and the model
+       is calibrated gate family by gate family on that run's power of every
+       instance. The plan with trial x1 comes to 9.60 mW for the row.
+     - ``make clock-plan`` against the breakdown of the baseline's run; the
+       release's breakdown against it.
+   * - K10
+     - The steps did not place the spare leaves (one hung on a tap before the
+       builder ran was taken into a builder leaf), did not hold the placed
+       cells against resizing and removal, read the constraints before the
+       padding that moves the mean, gave no skew bound, and named the new
+       cells so that the power breakdown would not know them.
+     - medium
+     - Spare leaves are placed after the builder from the real ungated
+       leaves, on the tap nets. ``set_dont_touch`` holds the spine, taps,
+       levels, pads and leaves. The order is tree, alignment and padding,
+       constraints read again, repair, hold. The skew bound is zero, with no
+       useful skew. The cells are named ``clock_spine_*``, ``clock_tap_*``,
+       ``clock_pad_*`` and ``clock_leaf_*``, and the breakdown's clock tree
+       row is extended to them.
+     - The spare reach of ``make clock-figures`` on the release, with the
+       spare check counting an unloaded leaf of ``clk``; sign-off's
+       electrical, clock and structure checks on the release.
+   * - K11
+     - The Metal5 legs of the spine at the rails' height passed every
+       Metal5 via pad of the grid 15 nm over the spacing of the wide rule, so
+       a routed leg would jog at every strap.
+     - low
+     - The legs run midway between rails (y = 402.57 and 1,200.15 um), 1.38
+       um from every pad, and the derivation measures every leg against the
+       grid's shapes and the bus tracks.
+     - ``make clock-plan-negative`` (a pad moved under the leg stops it); a
+       routed spine and the DRC of the release.
+   * - K12
+     - The plan counted 6 to 11 cells, but the builder adds up to three cells
+       between a tap and a copy where the model had one; the trial's worst
+       was 12 with buffers only and 13 with inverters, against 14.
+     - low
+     - The count is taken from trial x1, pads counted in series: 7 to 11.
+     - ``make clock-figures`` on the release, with the limit of 14 cells.
+   * - K13
+     - The derivation traced 677 port registers without case analysis, 40
+       more than the 637 that sign-off's port skew measures, and would have
+       padded those for nothing. The baseline column gave the views' 498 ps
+       where the target names the sign-off figure, 479 ps.
+     - low
+     - The port registers are read from the function mode's audit of the
+       baseline's sign-off run, and the baseline column cites the sign-off
+       figures beside the views'.
+     - ``make clock-plan`` on the baseline's sign-off run; the release's
+       ``port_skew`` items.
+   * - K14
+     - K2 judged the 31 to 38 of release 1.3 impossible as a count of cells,
+       since no kit buffer is faster than 83 ps at the slow corner. The tree
+       is mostly inverters, of 40 to 120 ps each: on a rebuild of build f9
+       the timing graph gives 31 to 38 cells from the port to a register
+       (median 36), 2,237 of the 2,695 cells on those paths inverters.
+     - low
+     - The records say that the tree builder's figure was a true cell count,
+       mostly of inverters. The limit of 14 cells stands, and the plan
+       counts every cell, inverters and pads included.
+     - ``make clock-figures`` on a rebuild of release 1.3 and on the
+       baseline of 1.4 (23 to 32 cells).
