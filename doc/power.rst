@@ -245,6 +245,24 @@ breakdown is committed as ``doc/generated/power_breakdown_s15.json``.
 
 .. include:: generated/power_breakdown.rst
 
+Baseline of revision 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The baseline of revision 1.4 is the function of release 1.3 with IDCODE
+version 5, laid out with the flow of 1.3 (build f11, sign-off run s19). The
+one changed tie connection moved the placement, and the tree builder then
+built a tree of ``clk`` with 2,323 cells in the tree row against 2,735,
+which draws 9.64 mW against 10.80 mW. The workload's energy is 928,847 nJ by
+the sign-off figure and 1,407,204 nJ by the own estimate, both under the
+bounds of 1.3. At the lock step the locked limits gain a goal that holds the
+sign-off figure to at most this baseline's. The tables below give run s19
+beside run s17, a power-only sign-off run on a rebuild of release 1.3
+(commit ``29eae9e``) whose figures equal those of s16 to the last digit.
+Both breakdowns are committed (``doc/generated/power_breakdown_s17.json``
+and ``_s19.json``).
+
+.. include:: generated/power_breakdown_1_4.rst
+
 SRAM energy in the sign-off figure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
