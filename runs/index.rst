@@ -909,6 +909,78 @@ kept.
      - 852,951
      - 53.8%
 
+   * - s17
+     - 2026-12-21
+     - Power check alone on a rebuild of commit 29eae9e (release 1.3): power_mw 61.354 and 950,345.7 nJ, as in s16; its breakdown is the baseline of 1.4's tables
+     - sign-off (power only), PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - k0 to k3
+     - 2026-12-21
+     - Mutant check on the IDCODE version 5 RTL with the bench of 1.3 (k0), hand mutants of its six survivors (k1), the check with the rounding run (k2: 28 of 30, 17 of 20), the nine bench runs on an idle machine (k3: 59 s)
+     - bench and mutants, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - f10, s18
+     - 2026-12-21
+     - Baseline of revision 1.4: make signoff of commit 3139594 (IDCODE version 5) with the flow of 1.3; every check but record passed (power_mw 59.966 against the recorded 61.354)
+     - sign-off, FAIL on record alone
+     - +0.620
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 847,136
+     - 53.7%
+
+   * - f11, s19
+     - 2026-12-21
+     - Baseline of revision 1.4, record build: clean build of commit 8b1acdd (survivor tests in the bench), make signoff with --record; the DEF of f10; 928,847 nJ, power_mw 59.97, clock tree row 9.64 mW
+     - sign-off, PASS
+     - +0.620
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 847,136
+     - 53.7%
+
+   * - w1 to w4
+     - 2026-12-21
+     - Trial trees of the first clock plan on the placement of f10: the tree builder over the taps built 1,649 to 2,265 cells, 11.0 to 17.3 mW by the plan's model, port registers up to 244 ps late
+     - clock tree (trial)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - x0a, x0b, x1
+     - 2026-12-21
+     - Trial trees of the fixed clock plan on the placement of f10: x1 mean 1.847 ns, port registers -113 to +68 ps, 7 to 11 cells, tree row 9.60 mW by the model
+     - clock tree (trial)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 Records
 -------
 
@@ -946,3 +1018,5 @@ Records
 - `Power fixes of revision 1.3 (v1 to v5) <v1-power-fixes-1-3.rst>`__
 - `Release 1.3 and the kit's extra DRC rules on it (f9, s16, d4) <f9-release-1-3.rst>`__
 - `Tests for the mutant survivors of release 1.3 (k0 to k2) <k1-survivor-tests.rst>`__
+- `Baseline of revision 1.4 (f10, s17, s18, f11, s19) <f11-baseline-1-4.rst>`__
+- `Trial trees of the clock distribution plan (w1 to w4, x0a, x0b, x1) <x1-clock-trials.rst>`__
