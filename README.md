@@ -203,9 +203,9 @@ content of its inputs changes.
 | `make hand-mutants` | the survivors of the mutant check written by hand into copies of the RTL: the one with a test must fail, the others pass every run (about 10 minutes) |
 
 The test command is `make ci`; `.ci/run` installs what it needs first. CI
-from a fresh clone of commit `8b1acdd` with an empty `HOME` passed 12 of 12
-steps in 17 minutes on 15 cores, with the record build f11 running beside
-it (lock, design, bench with coverage and mutants, the port comparison and
+from a fresh clone of commit `4a32f4e` with an empty `HOME` passed 12 of 12
+steps in 12 minutes on 15 cores, and from one of `8b1acdd` in 17 minutes
+with the record build f11 running beside it (lock, design, bench with coverage and mutants, the port comparison and
 its negative, the flow through placement with its checks, equivalence and
 the early sign-off run among them). `make signoff SIGNOFF_FLAGS=--record`
 also renews `runs/signoff.csv`; from a clean checkout of commit `8b1acdd`
