@@ -97,9 +97,10 @@ Both ``ready`` outputs come from registers in every state. No input port
 reaches ``cur_ready`` or ``ref_ready`` within a cycle, so a frame-store
 controller may derive the ``valid``, ``first`` or data of one stream from the
 other stream's ``ready`` in the same cycle. A stream's ``valid`` must never
-wait for its own ``ready``: while the block waits for a field, ``ready``
-rises only after a word has been offered, so such a source would never
-start a field.
+wait for a ``ready``, its own or the other stream's: while the block waits
+for a field, ``ready`` rises only after a word has been offered, and both
+``ready`` outputs stay low until both first words have been offered, so such
+a source would never start a field.
 
 Field start. While the block waits for a field, it keeps two flags for each
 stream, set at each rising edge from what the stream offers then:
@@ -251,15 +252,15 @@ Settings ring (south)
      - Serial data out, the last bit of the shift register.
    * - ``ring_update``
      - in
-     - High for one ``ring_clk`` cycle: the shift register is copied to the
-       held word.
+     - High for one ``ring_clk`` cycle: the shift register, as it stands
+       before that edge's shift, is copied to the held word.
 
 The ring shift register is 20 bits long. ``ring_in`` enters at bit 19 and
 every edge moves the register one place toward bit 0, which ``ring_out``
 always shows, so the ring passes through the block with 20 cycles of delay
 and a settings word is sent bit 0 first. The shift register resets to zero,
 the held word to the defaults. After ``ring_rst_n`` rises, the first edge
-that shifts is the third rising edge of ``ring_clk``.
+that shifts is the fourth rising edge of ``ring_clk``.
 
 .. list-table:: Settings word
    :header-rows: 1
@@ -295,10 +296,13 @@ that shifts is the third rising edge of ``ring_clk``.
 
 Update rule. ``ring_update`` copies the shift register into the held word and
 toggles an update flag, both in ``ring_clk``. The core synchronizes the flag
-into ``clk``; when it sees a change, it copies the held word into its pending
-settings four ``clk`` cycles later. The pending settings become active at the
-next field start. A ring update and a field start in the same cycle: the field
-runs with the older settings, and the new ones apply from the field after.
+into ``clk`` and copies the held word into its pending settings on the seventh
+``clk`` edge after the ``ring_clk`` edge of the update, counting the first
+``clk`` edge after it as the first (two synchronizer stages, then four
+cycles), or one edge later when the first synchronizer stage misses the
+change. The pending settings become active at the next field start. A field
+whose first words are taken on the edge of the copy runs with the older
+settings, and the new ones apply from the field after.
 
 Reset of one domain alone:
 
@@ -407,7 +411,10 @@ falling level aborts a run. ``rst_n`` alone does not start a run: the core
 takes the present level as seen when its reset ends. While a run is active the
 function is held as in reset, both ``ready`` outputs and both ``valid``
 outputs are low, and the function starts again at the next field start, with
-no temporal candidates and no global model, as after reset.
+no temporal candidates and no global model, as after reset. A run keeps the
+pending and active settings; a ring update during a run applies at the next
+field start. ``rst_n`` ends a run in progress; a new run needs the level to
+fall and rise again.
 
 Status. ``done`` is set when March C- ends and is cleared when a run starts
 and by ``rst_n``.
@@ -444,7 +451,8 @@ Scan (south)
      - out
      - Chain outputs; zero until the chains are stitched.
 
-In function, hold ``scan_mode`` and ``scan_en`` low.
+In function, hold ``scan_mode`` and ``scan_en`` low. After scan, hold
+``rst_n`` and ``ring_rst_n`` low as at power-up before using the function.
 
 While ``scan_mode`` is high the data inputs ``cur_data``, ``ref_data`` and
 ``pt_in`` read as zero. With ``scan_en`` low, ``pt_out`` therefore gives zero
@@ -501,11 +509,12 @@ Where requests meet
        written, so a temporal candidate is always last field's vector. The
        fit reads only after the field's last write.
    * - Histogram read-modify-write on one bin
-     - Updates are at least 400 cycles apart, each finishes in 4 cycles, so
-       two never overlap. The clear and peak scan run only between fields.
+     - One update a block, each finished in 4 cycles, so two never overlap.
+       The clear and peak scan run only between fields.
    * - Ring update against field start
-     - The field keeps the older settings; the new ones apply from the next
-       field start.
+     - A field whose first words are taken on or before the edge of the copy
+       (see Update rule) keeps the older settings; the new ones apply from the
+       next field start.
    * - BIST against the function
      - BIST wins at once; the function is held as in reset and restarts at the
        next field start.

@@ -161,7 +161,9 @@ Field sequence
 4. After the last vector is written, the fit scans the histogram, runs its
    passes and sends the model.
 5. Block 0 of the next field is searched only when the fit has ended, because
-   its global candidate needs the model.
+   its global candidate needs the model. The fit ends when the last model word
+   has been taken, so a stalled ``mdl_ready`` also holds the next field's
+   search.
 
 The first words of the next field are accepted once the last block row of the
 field has been searched, so the strips load during the fit. Both ``ready``
