@@ -167,6 +167,10 @@ class Tap:
         if reset != logic_reset or reset not in self.opcodes:
             raise ViewError(f"{path}: tap_trst_n loads {reset}, Test-Logic-Reset {logic_reset}")
         self.ir_reset = reset
+        process = r"always_ff @\((posedge|negedge) tap_tck or negedge tap_trst_n\) begin\s*if \(!tap_trst_n\) begin\s*{} <="
+        edge_names = {"posedge": "rising", "negedge": "falling"}
+        self.ir_edge = edge_names[find(process.format("ir_q"), text, path).group(1)]
+        self.run_edge = edge_names[find(process.format("run_level_q"), text, path).group(1)]
 
         capture = find(r"state_q == CAPTURE_DR\) begin\s*unique case \(ir_q\)(.*?)endcase", text, path).group(1)
         shift = find(r"state_q == SHIFT_DR\) begin\s*unique case \(ir_q\)(.*?)endcase", text, path).group(1)
@@ -462,6 +466,7 @@ def write_view(args, tap, elements, operation_count, words, cycles, faults, macr
     lines.append("")
     lines.append(f"  IR length {tap.ir_length}, Capture-IR loads {tap.ir_capture:0{tap.ir_length}b}, "
                  f"tap_trst_n and Test-Logic-Reset load {tap.opcodes[tap.ir_reset]:0{tap.ir_length}b} ({tap.ir_reset}).")
+    lines.append(f"  The instruction register loads on the {tap.ir_edge} TCK edge in Update-IR and Test-Logic-Reset.")
     lines.append("")
     lines.append(f"  {'code':<7}{'name':<14}register length")
     for name, code in sorted(tap.opcodes.items(), key=lambda item: item[1]):
@@ -487,9 +492,12 @@ def write_view(args, tap, elements, operation_count, words, cycles, faults, macr
         text = f"  {number:<7}{state:<18}{tms:<5}{tdi:<5}{tdo:<5}{note}"
         lines.append(text.rstrip())
     lines.append("")
-    lines.append(f"The run level rises on the rising TCK edge of cycle {start_row + 1}, and BIST starts once the core")
-    lines.append(f"has synchronized it. Cycles {poll_start + 1} to {poll_end} are the poll: repeat them until the first")
-    lines.append(f"TDO bit of the scan (done) is 1. That scan then shifts out {final_tdo}, status")
+    if tap.run_edge == "falling":
+        lines.append(f"The run level rises on the falling TCK edge in Update-DR, in cycle {start_row + 1}, and BIST starts")
+    else:
+        lines.append(f"The run level rises on the rising TCK edge that ends cycle {start_row + 1}, and BIST starts")
+    lines.append(f"once the core has synchronized it. Cycles {poll_start + 1} to {poll_end} are the poll: repeat them until the")
+    lines.append(f"first TDO bit of the scan (done) is 1. That scan then shifts out {final_tdo}, status")
     lines.append(f"0x{passing_status:0{status_length // 4}x}: done set and all {len(macro_list)} flags clear. A failing macro gives a 1 at its bit.")
     lines.append("Scans before done read 0 first and then flags that may still change.")
     lines.append("The run level stays 1 after the run. A new run needs it to fall and rise again:")
