@@ -32,7 +32,7 @@ include tools/equivalence.mk
   layout-checks scan-checks hold-area hold-area-negative four-state four-state-gate scan-shift scan-capture \
   scan-capture-negative input-faults ir-bist views-check views-check-negative integration-tables negative-checks \
   gds-inside gds-inside-negative spare-checks spare-checks-negative spare-use-negative idcode-ties-negative decap-capacitance \
-  base-compare base-compare-negative port-compare port-compare-negative ci checks signoff
+  base-compare base-compare-negative port-compare port-compare-negative ring-skew ring-skew-negative ci checks signoff
 
 all: gds eco views pictures
 
@@ -130,8 +130,15 @@ four-state-gate: $(FINAL)/6_final.v
 # RTL of release 1.3 (commit PORT_BASE), its IDCODE value set to the working one
 PORT_BASE ?= 29eae9e
 
+# Runs in which the working RTL differs from release 1.3 by design. bist: the
+# run level rises on the falling TCK edge in Update-DR, half a TCK period
+# before release 1.3's, so the function is held earlier at every BIST start,
+# and release 1.3 takes words past the twelfth cycle at a slow TCK. scan:
+# release 1.3's assertions stop the simulation in scan.
+PORT_DIFFER = bist scan
+
 port-compare:
-	BASE=$(PORT_BASE) BUILD_DIR=$(CHECK_OUT)/port_compare scripts/port_compare.sh
+	BASE=$(PORT_BASE) PORT_DIFFER="$(PORT_DIFFER)" BUILD_DIR=$(CHECK_OUT)/port_compare scripts/port_compare.sh
 
 # The comparison must fail on a copy of me_out.sv whose mdl_data falls to 0
 # after a model's last word, which the bench does not see: every run still
@@ -142,7 +149,7 @@ port-compare-negative:
 	mkdir -p $(NEGATIVE_PORTS)
 	sed 's/mdl_data <= next_word;/mdl_data <= word == 3'"'"'d6 ? 32'"'"'d0 : next_word;/' rtl/me_out.sv > $(NEGATIVE_PORTS)/me_out.sv
 	! cmp -s rtl/me_out.sv $(NEGATIVE_PORTS)/me_out.sv
-	! BASE=$(PORT_BASE) BUILD_DIR=$(NEGATIVE_PORTS) scripts/port_compare.sh --swap $(NEGATIVE_PORTS)/me_out.sv \
+	! BASE=$(PORT_BASE) PORT_DIFFER="$(PORT_DIFFER)" BUILD_DIR=$(NEGATIVE_PORTS) scripts/port_compare.sh --swap $(NEGATIVE_PORTS)/me_out.sv \
 	  > $(NEGATIVE_PORTS)/check.log
 	grep -e "port_compare:" -e "PORT COMPARE" $(NEGATIVE_PORTS)/check.log
 	grep -q ": DIFFERENT in cycles " $(NEGATIVE_PORTS)/check.log
@@ -483,6 +490,22 @@ energy-check-negative:
 negative-checks:
 	BUILD_DIR=$(BUILD) python3 scripts/negative_checks.py
 
+# The settings crossing at the end of a core reset, with the held word's bits
+# and the update toggle read through unequal delays (tb/me_ring_skew_tb.sv)
+ring-skew:
+	BUILD_DIR=$(CHECK_OUT)/ring_skew scripts/ring_skew.sh
+
+# It must fail where the core reset copies the held word up to its last edge.
+NEGATIVE_RING = $(CHECK_OUT)/negative/ring_skew
+
+ring-skew-negative:
+	mkdir -p $(NEGATIVE_RING)
+	sed 's/(core_rst \&\& core_rst_next)/core_rst/' rtl/me_ring.sv > $(NEGATIVE_RING)/me_ring.sv
+	! cmp -s rtl/me_ring.sv $(NEGATIVE_RING)/me_ring.sv
+	! BUILD_DIR=$(NEGATIVE_RING) scripts/ring_skew.sh --swap $(NEGATIVE_RING)/me_ring.sv > $(NEGATIVE_RING)/check.log
+	grep -e ": FAIL" -e "RING SKEW" $(NEGATIVE_RING)/check.log
+	grep -q "neither A" $(NEGATIVE_RING)/check.log
+
 # The survivors of the mutant check written by hand into copies of the RTL:
 # the one with a test must fail it, the others must pass every bench run
 # (about 10 minutes, so not in CI).
@@ -495,7 +518,8 @@ hand-mutants:
 # Lock, design, bench, coverage and mutants on the sources; the ports cycle by
 # cycle against the baseline RTL; the flow through placement with its checks,
 # equivalence of the placed netlist and the early sign-off run on it.
-CI_STEPS = model-test cases-check negative-checks bench port-compare port-compare-negative place place-checks \
+CI_STEPS = model-test cases-check negative-checks bench port-compare port-compare-negative ring-skew ring-skew-negative \
+  place place-checks \
   place-checks-negative equivalence equivalence-negative signoff-early
 
 ci:

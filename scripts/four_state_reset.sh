@@ -46,39 +46,12 @@ mkdir -p "$build_dir" || fail "cannot make $build_dir"
 file_list=$build_dir/${level}_seed$seed.f
 log=$build_dir/${level}_seed$seed.log
 
-python3 - "$root" "$kit" "$netlist" "${swaps[@]}" > "$file_list" <<'EOF' || fail "bad file list, see $file_list"
-import json
-import os
-import sys
-
-root, kit, netlist = sys.argv[1:4]
-swaps = {os.path.basename(path): path for path in sys.argv[4:]}
-design = json.load(open(os.path.join(root, "design.json")))
-
-print("+define+FUNCTIONAL")
-files = [
-    f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
-    f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-]
-files += [f"{kit}/sg13g2_sram/verilog/{macro}.v" for macro in design["macros"]]
-if netlist:
-    files.append(netlist)
-else:
-    for directory in design["inc"]:
-        print(f"+incdir+{os.path.join(root, directory)}")
-    files += [swaps.pop(os.path.basename(path), os.path.join(root, path)) for path in design["files"]]
-files.append(os.path.join(root, "tb/me_reset_tb.sv"))
-
-for path in files:
-    print(path)
-missing = [path for path in files if not os.path.isfile(path)]
-for path in missing:
-    print(f"missing {path}", file=sys.stderr)
-for name in swaps:
-    print(f"{name} matches no design file", file=sys.stderr)
-sys.exit(1 if missing or swaps else 0)
-EOF
+swap_args=()
+for path in "${swaps[@]}"; do
+  swap_args+=(--swap "$path")
+done
+python3 "$root/scripts/sim_file_list.py" --root "$root" --kit "$kit" --bench tb/me_reset_tb.sv --netlist "$netlist" \
+  "${swap_args[@]}" > "$file_list" || fail "bad file list, see $file_list"
 
 # Run
 echo "four-state reset check on the $level view, seed $seed, log in $log"

@@ -7,6 +7,8 @@
 # --swap uses FILE for the working RTL file of the same name. To see it fail: make port-compare-negative
 # The baseline's IDCODE value (IDCODE_VALUE in rtl/me_tap.sv) is set to the working one, since the
 # bench expects the working version; each must stand exactly once, or the comparison fails.
+# PORT_DIFFER names the runs (by +test) in which the working RTL is meant to differ: there the working
+# run must pass and the two must differ, or the baseline run fail, and the first difference is printed.
 
 set -u
 
@@ -138,18 +140,40 @@ ran() {
   [ "$(cat "$out.status" 2> /dev/null)" = 0 ] && grep -qx "BENCH PASS" "$out.log" && ! grep -q "BENCH FAIL" "$out.log" \
     && grep -q "^final " "$out.sig" 2> /dev/null
 }
+differ=" ${PORT_DIFFER:-} "
 failed=0
 while IFS=$'\t' read -r name plusargs; do
+  test_name=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$plusargs")
+  declared=0
+  [[ -n "$test_name" && "$differ" == *" $test_name "* ]] && declared=1
   for design in base work; do
+    [ $declared -eq 1 ] && [ $design = base ] && continue
     ran $design "$name" || { echo "port_compare: $name: the $design run failed, see $build_dir/runs/$design/$name.log"; failed=1; }
   done
-  ran base "$name" && ran work "$name" || continue
+  if [ $declared -eq 1 ]; then
+    ran work "$name" || continue
+    touch "$build_dir/runs/base/$name.sig"
+  else
+    ran base "$name" && ran work "$name" || continue
+  fi
   difference=$(paste -d '|' "$build_dir/runs/base/$name.sig" "$build_dir/runs/work/$name.sig" | awk -F '|' '
     $1 == $2 {n = split($1, f, " "); last = f[n - 1]; next}
     {nb = split($1, b, " "); nw = split($2, w, " "); eb = nb ? b[nb - 1] : ""; ew = nw ? w[nw - 1] : ""
      e = (eb == "" || (ew != "" && ew + 0 < eb + 0)) ? ew : eb
      printf "cycles %d to %d (baseline %s, working %s)\n", last + 1, e, $1, $2; exit}')
-  if [ -n "$difference" ]; then
+  if [ $declared -eq 1 ]; then
+    ended="passes the bench"
+    ran base "$name" || ended="ends without a pass: $(grep -m1 -e 'ERROR' -e 'Error' -e 'BENCH FAIL' \
+      "$build_dir/runs/base/$name.log" | cut -c1-160)"
+    if [ -n "$difference" ]; then
+      echo "port_compare: $name: differs as declared, first in $difference; the baseline run $ended"
+    elif ran base "$name"; then
+      echo "port_compare: $name: declared to differ, but SAME"
+      failed=1
+    else
+      echo "port_compare: $name: the baseline run $ended"
+    fi
+  elif [ -n "$difference" ]; then
     echo "port_compare: $name: DIFFERENT in $difference"
     failed=1
   else
