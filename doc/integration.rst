@@ -232,7 +232,9 @@ layout. The TAP registers are not on the chains. Chain 9 passes from
 must come from one source in scan.
 
 Memory BIST is run through the TAP with the BIST_RUN and BIST_STATUS
-instructions, in 5,253 ``clk`` cycles. The BIST view (``doc/views/bist.txt``)
+instructions. With ``tap_tck`` at 20 MHz a run takes 5,253 ``clk`` cycles from
+the falling TCK edge in Update-DR that starts it to the TCK edge that samples
+the first bit of the status scan showing done. The BIST view (``doc/views/bist.txt``)
 gives the TAP sequence, one TCK cycle a line, with the TDO of a passing part.
 The IDCODE value carries a manufacturer field of zero. Each of IDCODE bits 31 to 1
 comes from its own pair of tie cells, so the chip's code can be set in the

@@ -33,7 +33,8 @@ Clocks and resets
        ``clk`` cycles. The function leaves reset at the fourth ``clk`` edge
        after ``rst_n`` rises (two synchronizer stages, then the core and
        function reset registers), so the first edge at which a stream word
-       can be taken is the sixth.
+       can be taken is the sixth, or a later one up to the tenth when a ring
+       update meets the end of the reset (see Settings ring).
    * - ``ring_clk``
      - in
      - Settings ring clock, 25 MHz (40 ns).
@@ -90,8 +91,8 @@ is held. From the sixth ``clk`` edge after ``rst_n`` falls until it rises, a
 source may withdraw or change its word. A BIST run ends on its own, unseen
 by the sources, so it lifts the rule only for the word that a source had on
 the bus when the run started, which the source may withdraw from 12 ``clk``
-cycles after the Update-DR that starts BIST. A word offered after that must
-be held until it is taken, as in function.
+cycles after the falling TCK edge in Update-DR that starts BIST. A word
+offered after that must be held until it is taken, as in function.
 
 Both ``ready`` outputs come from registers in every state. No input port
 reaches ``cur_ready`` or ``ref_ready`` within a cycle, so a frame-store
@@ -310,10 +311,16 @@ Reset of one domain alone:
   reset values. The core loads the flag as seen in every cycle while it sees
   the ring reset, and drops a copy that is not yet done, so the ring reset
   itself never changes the core's settings.
-* ``rst_n`` alone returns the pending and active settings to the defaults and,
-  at the end of the reset, takes the flag as seen and copies the held word
-  into the pending settings. The core thus follows the last update that the
-  ring made.
+* ``rst_n`` alone returns the active settings to the defaults and copies the
+  held word into the pending settings at the second ``clk`` edge after
+  ``rst_n`` rises, one edge before the core leaves its reset. If the core
+  sees the flag change at the fourth or fifth edge, an update may have met
+  that copy: both ``ready`` outputs then stay low while the block waits for
+  a field until the held word has been copied again, four edges after the
+  change is seen, so the first words are taken at the ninth or tenth edge at
+  the earliest instead of the sixth. The core thus follows the last update
+  that the ring made, and the first field after the reset runs with the
+  settings of that update or of the one before it.
 
 TAP (south)
 -----------

@@ -88,7 +88,7 @@ reason = "scan output of the chain that ends in the ring_clk domain, unused in f
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.held_q"]
-reason = "the held settings word is copied into clk four cycles after the synchronized update toggle changes"
+reason = "the held settings word is copied into clk four cycles after the synchronized update toggle changes, or at the next-to-last edge of a core reset, and a field takes that copy only when the synchronized toggle shows no change at the two edges after the reset"
 
 [[crossing]]
 scheme = "synchroniser"
