@@ -17,6 +17,10 @@ def centre(component, macro):
     return (x0 + x1) / 2, (y0 + y1) / 2
 
 
+# Buffers and hold delay cells pass a bit on unchanged, so they do not count as gates.
+PASS_CELLS = re.compile(r"^sg13g2_(buf|dlygate|dlyb)")
+
+
 def capture_registers(design, macros, inst, depth):
     """Flops reached forward from a cell through at most depth gates."""
     found = set()
@@ -24,7 +28,8 @@ def capture_registers(design, macros, inst, depth):
     seen = {inst}
     for _ in range(depth):
         following = []
-        for name in frontier:
+        while frontier:
+            name = frontier.pop()
             component = design.components[name]
             macro = macros[component.master]
             for pin, direction in macro.pins.items():
@@ -39,6 +44,8 @@ def capture_registers(design, macros, inst, depth):
                         continue
                     if "CLK" in load_macro.pins:
                         found.add((load, load_pin))
+                    elif PASS_CELLS.match(design.components[load].master):
+                        frontier.append(load)
                     else:
                         following.append(load)
         frontier = following
@@ -57,7 +64,7 @@ def main():
     parser.add_argument("--capture-register", default="u_tap.dr_shift_q",
                         help="TAP register whose bit N must capture IDCODE bit N")
     parser.add_argument("--capture-depth", type=int, default=4,
-                        help="gates allowed between the tie's load and the capture register")
+                        help="gates allowed between the tie's load and the capture register, buffers and delay cells not counted")
     args = parser.parse_args()
 
     try:
