@@ -134,8 +134,10 @@ PORT_BASE ?= 29eae9e
 # run level rises on the falling TCK edge in Update-DR, half a TCK period
 # before release 1.3's, so the function is held earlier at every BIST start,
 # and release 1.3 takes words past the twelfth cycle at a slow TCK. scan:
-# release 1.3's assertions stop the simulation in scan.
-PORT_DIFFER = bist scan
+# release 1.3's assertions stop the simulation in scan. update_at_reset: a
+# ring update that meets the end of a core reset now holds the field start
+# for its copy, where release 1.3 started the field at the sixth edge.
+PORT_DIFFER = bist scan update_at_reset
 
 port-compare:
 	BASE=$(PORT_BASE) PORT_DIFFER="$(PORT_DIFFER)" BUILD_DIR=$(CHECK_OUT)/port_compare scripts/port_compare.sh
