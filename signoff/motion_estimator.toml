@@ -16,8 +16,8 @@ gds = "build/results/ihp-sg13g2/motion_estimator/$stage/6_final.gds"
 
 # Our own models of the macros, written from the datasheet, let the bench
 # give chosen macros a stuck bit and so see BIST flag them.
-# The waiting-state flags left set through a reset: the bench's reset with
-# both first words held must see ready rise one edge early.
+# The waiting-state flags left set through a reset: the bench's reset with a
+# word of the old field held must see ready rise one edge early.
 [[fault]]
 name = "flags_kept_in_reset"
 build = "sed -i 's/if (rst || in_field_q) begin/if (in_field_q) begin/' rtl/me_intake.sv"
