@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run of the block that we kept a figure from is in the table below,
-all of them from 2026-12-20 and 2026-12-21. Each run was built in a scratch folder from the
+all of them from 2026-12-20 to 2026-12-22. Each run was built in a scratch folder from the
 scripts as they stood at the time, so a run id names a state of the flow, not
 a commit.
 
@@ -981,6 +981,78 @@ kept.
      - \-
      - \-
 
+   * - h1
+     - 2026-12-22
+     - Bench on the RTL before and after the TAP and scan mends: BIST at TCK 200, 300 and 500 ns took words up to u+33 before and u+3 after; the scan run stopped on vec_data_held before and passes after
+     - bench, FAIL before, PASS after
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - h2
+     - 2026-12-22
+     - make ring-skew before and after the settings mend: 13 of 65 first fields with a mixed word in each of four delay sets before, all 260 with A or B after; then the run +test=update_at_reset for the mutant survivor of the new ready logic
+     - four-state simulation and bench, FAIL before, PASS after
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - h3
+     - 2026-12-22
+     - make port-compare against release 1.3: eight runs the same, the BIST and scan runs differing as declared
+     - port comparison, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - f12, s20
+     - 2026-12-22
+     - Early build of the mended RTL (the RTL of commit 041e26a), make signoff: 18 checks passed before the run was stopped for the record build; the own IDCODE tie check failed on a hold delay cell in bit 15's capture path
+     - sign-off (stopped), own check FAIL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - f13, s21, s22
+     - 2026-12-22
+     - Record build of the mended RTL: make all from an empty folder at commit cbf1651; s21 (at 90c8a5a) stopped for a new bench run, s22 (at 435ba09) failed the planted fault alone, whose catch the settings mend had masked
+     - sign-off, stopped / FAIL on faults
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - f13, s23
+     - 2026-12-22
+     - Record sign-off of the mended RTL at commit 3a112ac with --record: 29 checks passed, lock compared by make lock; 954,545 nJ, power_mw 61.63, clock tree row 11.18 mW (3,110 cells, 31 to 40 deep)
+     - sign-off, PASS
+     - +0.634
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 862,985
+     - 54.0%
+
 Records
 -------
 
@@ -1020,3 +1092,4 @@ Records
 - `Tests for the mutant survivors of release 1.3 (k0 to k2) <k1-survivor-tests.rst>`__
 - `Baseline of revision 1.4 (f10, s17, s18, f11, s19) <f11-baseline-1-4.rst>`__
 - `Trial trees of the clock distribution plan (w1 to w4, x0a, x0b, x1) <x1-clock-trials.rst>`__
+- `Three RTL mends of revision 1.4 (h1 to h3, f12, s20, f13, s21 to s23) <h1-rtl-mends-1-4.rst>`__
