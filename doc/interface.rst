@@ -7,12 +7,16 @@ chip integration, and every number that a check needs stands here once. The
 function behind the ports (search, fit and solve) is defined in the
 specification.
 
-Revision 1.4 keeps every port of release 1.3 cycle for cycle, and its
-IDCODE version (5) is its one visible change, which shows only through the
-TAP. The port comparison of every bench run against the RTL of release 1.3,
-with that RTL's IDCODE set to version 5 (``make port-compare``), finds no
-difference. Release 1.3 kept every port of release 1.2 in the same way, with
-version 4.
+Revision 1.4 keeps the ports of release 1.3 cycle for cycle but for three
+changes: its IDCODE version (5), which shows only through the TAP; the BIST
+run level, which rises on the falling TCK edge in Update-DR, half a TCK
+period earlier than in 1.3 (see BIST run); and the first field start after a
+core reset that a ring update meets, which waits for the update's copy (see
+Settings ring). The port comparison of the bench runs against the RTL of
+release 1.3, with that RTL's IDCODE set to version 5 (``make
+port-compare``), finds no difference but in the runs that show the last two
+and in the scan run, where the simulation of 1.3 stops on its assertions.
+Release 1.3 kept every port of release 1.2 cycle for cycle, with version 4.
 
 Clocks and resets
 -----------------
@@ -341,7 +345,8 @@ TAP (south)
      - out
      - High in Shift-DR and Shift-IR, when ``tap_tdo`` is driven.
 
-The instruction register is 4 bits long. ``tap_trst_n`` and the
+The instruction register is 4 bits long and takes a new instruction on the
+falling edge of ``tap_tck`` in Update-IR. ``tap_trst_n`` and the
 Test-Logic-Reset state set it to ``0001`` (IDCODE), and Capture-IR loads
 ``0001``, so an IR scan shifts out 1, 0, 0, 0. Instructions and data shift
 LSB first: ``tap_tdi`` enters the top bit of the selected register and
@@ -411,7 +416,8 @@ in one pair: bit 28 takes the high cell of its pair. Version 4 differed from
 version 3 in three pairs: bit 30 took the high cell of its pair, and bits 29
 and 28 the low one.
 
-BIST run. The run level lives in ``tap_tck`` and is cleared in
+BIST run. The run level lives in ``tap_tck``, takes the shifted bit on the
+falling edge of ``tap_tck`` in Update-DR, and is cleared in
 Test-Logic-Reset and by ``tap_trst_n``. The core sees it through a
 synchronizer. A rising level starts March C- on all 15 macros at once; a
 falling level aborts a run. ``rst_n`` alone does not start a run: the core
