@@ -37,9 +37,10 @@ of the row-end cells included.
 Revisions
 ---------
 
-Revision 1.4 is in work on main. Its baseline keeps the function and the
-frame of release 1.3 and reads IDCODE 0x54D45001 (version 5), the one change
-that a chip can see at the pins, and only through the TAP. Its aim is a
+Revision 1.4 is in work on main. It keeps the frame of release 1.3. At the
+pins it differs in its IDCODE (0x54D45001, version 5), in the BIST start,
+half a TCK period earlier, and in the first field start after a core reset
+that a ring update meets (interface document). Its aim is a
 clock distribution for ``clk`` with a shorter and even insertion delay
 (floorplan document, section Clock tree). Until it is released, the figures
 below are those of release 1.3.

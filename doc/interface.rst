@@ -319,8 +319,8 @@ Reset of one domain alone:
   held word into the pending settings at the second ``clk`` edge after
   ``rst_n`` rises, one edge before the core leaves its reset. If the core
   sees the flag change at the fourth or fifth edge, an update may have met
-  that copy: both ``ready`` outputs then stay low while the block waits for
-  a field until the held word has been copied again, four edges after the
+  that copy: both first words then wait (a word with ``first`` low is still
+  dropped) until the held word has been copied again, four edges after the
   change is seen, so the first words are taken at the ninth or tenth edge at
   the earliest instead of the sixth. The core thus follows the last update
   that the ring made, and the first field after the reset runs with the
