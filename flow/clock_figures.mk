@@ -23,11 +23,19 @@ CLOCK_SIGNOFF_REPORT ?= $(POWER_RUN)/report.json
 CLOCK_POWER_BREAKDOWN ?= $(BUILD)/power_breakdown/power_breakdown.json
 CLOCK_CORES ?= 4
 
-# Limits are off by default. Those of revision 1.4 are
-#   make clock-figures CLOCK_LIMITS='$(CLOCK_TARGETS) --max-tree-power MW'
-# with the baseline's tree row for MW.
+# By default the layout is held to the figures of the baseline of revision
+# 1.4 (build f11, sign-off run s19), so that a change of the design or the
+# flow leaves none of them worse: the clock tree row (9.64 mW, 2,323
+# instances), the cells from the port to a register clock pin (at most 32,
+# median 28), the mean arrival (2.781 ns), the port-register skew in mode
+# func (479 / 297 / 195 ps at the slow, typical and fast corners) and the
+# spare flops over 150 um from an ungated leaf with a free slot (54). The
+# targets of the clock distribution of revision 1.4 are
+#   make clock-figures CLOCK_LIMITS='$(CLOCK_TARGETS) --max-tree-power 9.64'
+CLOCK_BASELINE = --max-tree-power 9.64 --max-tree-cells 2323 --max-cells 32 --max-median-cells 28 \
+  --max-mean-arrival 2.781 --max-port-skew 0.479 0.297 0.195 --max-far-spares 54
 CLOCK_TARGETS = --max-mean-arrival 2.0 --max-port-skew 0.200 --max-cells 14 --max-spare-distance 150
-CLOCK_LIMITS ?=
+CLOCK_LIMITS ?= $(CLOCK_BASELINE)
 
 CLOCK_TABLES = clock_sinks.tsv clock_cells.tsv clock_timing.txt clock_deepest_timer.txt
 CLOCK_TIMING_ENV = $(LEF_ENV) DESIGN_NAME=$(DESIGN) CLOCK_NAME=clk CLOCK_MACRO_CELLS="$(SRAM_CELLS)" \
@@ -59,7 +67,8 @@ clock-figures:
 # limits that any layout misses, from a copy of their register table with a
 # line cut short and from one with no register.
 NEGATIVE_CLOCK = $(CHECK_OUT)/negative/clock_figures
-MISSED_LIMITS = --max-mean-arrival 0.1 --max-port-skew 0.001 --max-cells 1 --max-spare-distance 1 --max-tree-power 0.01
+MISSED_LIMITS = --max-mean-arrival 0.1 --max-port-skew 0.001 0.001 0.001 --max-cells 1 --max-median-cells 1 \
+  --max-spare-distance 1 --max-far-spares 0 --max-tree-power 0.01 --max-tree-cells 1
 
 clock-figures-negative:
 	rm -rf $(NEGATIVE_CLOCK)
@@ -114,5 +123,10 @@ clock-figures-negative:
 	grep -qF "cells from the port, the deepest" $(NEGATIVE_CLOCK)/limits.log
 	grep -qF "spare flops farther than 1 um" $(NEGATIVE_CLOCK)/limits.log
 	grep -qF "over the limit of 0.01 mW" $(NEGATIVE_CLOCK)/limits.log
+	grep -qF "at typ_1p20V_25C, over the limit of 0.001 ns" $(NEGATIVE_CLOCK)/limits.log
+	grep -qF "at fast_1p32V_m40C, over the limit of 0.001 ns" $(NEGATIVE_CLOCK)/limits.log
+	grep -qF "pin, over the limit of 1" $(NEGATIVE_CLOCK)/limits.log
+	grep -qF "with a free slot, over the limit of 0" $(NEGATIVE_CLOCK)/limits.log
+	grep -qF "instances, over the limit of 1" $(NEGATIVE_CLOCK)/limits.log
 	grep -qF "clock_sinks.tsv line 2 does not parse: 7 fields, expected 8" $(NEGATIVE_CLOCK)/short.log
 	grep -qF "clock_sinks.tsv holds no register clock pin of clk" $(NEGATIVE_CLOCK)/empty.log

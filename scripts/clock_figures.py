@@ -253,10 +253,16 @@ def skew_figure(path, clock, def_file, limits):
     for row in rows:
         lines.append(f"   {row['mode']:8s} {row['corner']:16s} {row['skew_ns']:8.3f} {row['limit_ns']:8.3f} "
                      f"{row['status']:6s} {row['mean_ns']:8.3f}  {row['earliest_pin']} at {row['earliest_ns']:.3f}")
+    figure["function_ns"] = {corner: next(row["skew_ns"] for row in rows
+                                          if row["mode"] == FUNCTION_MODE and row["corner"] == corner)
+                             for corner in CORNERS}
     misses = []
-    if limits.max_port_skew is not None and slow["skew_ns"] > limits.max_port_skew:
-        misses.append(f"port skew of {clock} {slow['skew_ns']:.3f} ns in {FUNCTION_MODE} at {CORNERS[0]}, over the "
-                      f"limit of {limits.max_port_skew:.3f} ns")
+    # One limit holds the slow corner alone; three hold slow, typical and fast.
+    for corner, limit in zip(CORNERS, limits.max_port_skew or []):
+        skew = figure["function_ns"][corner]
+        if skew > limit:
+            misses.append(f"port skew of {clock} {skew:.3f} ns in {FUNCTION_MODE} at {corner}, over the "
+                          f"limit of {limit:.3f} ns")
     return figure, lines, misses
 
 
@@ -337,6 +343,9 @@ def depth_figure(timing, limits):
         over = sum(sink["cells"] > limits.max_cells for sink in timing.sinks)
         misses.append(f"{over} of {len(timing.sinks)} clock pins of {timing.clock} more than {limits.max_cells} "
                       f"cells from the port, the deepest {deepest_name} with {most}")
+    if limits.max_median_cells is not None and figure["median_cells"] > limits.max_median_cells:
+        misses.append(f"median of {figure['median_cells']:g} cells from the {timing.clock} port to a register clock "
+                      f"pin, over the limit of {limits.max_median_cells:g}")
     return figure, lines, misses
 
 
@@ -391,6 +400,9 @@ def spares_figure(def_file, lefs, spare_use, clock, fanout, radius, limits):
         misses.append(f"{over} of {len(flops)} spare flops farther than {limits.max_spare_distance:g} um from an "
                       f"ungated {clock} leaf with a free slot, the farthest {figure['farthest_flop']} at "
                       f"{figure['largest_um']:.1f} um")
+    if limits.max_far_spares is not None and beyond > limits.max_far_spares:
+        misses.append(f"{beyond} of {len(flops)} spare flops over {radius:g} um from an ungated {clock} leaf with a "
+                      f"free slot, over the limit of {limits.max_far_spares}")
     return figure, lines, misses
 
 
@@ -429,6 +441,8 @@ def power_figure(path, limits):
     if limits.max_tree_power is not None and figure["total_mw"] > limits.max_tree_power:
         misses.append(f"clock tree row {figure['total_mw']:.4f} mW, over the limit of {limits.max_tree_power:g} mW by "
                       f"{figure['total_mw'] - limits.max_tree_power:.2g} mW")
+    if limits.max_tree_cells is not None and figure["instances"] > limits.max_tree_cells:
+        misses.append(f"clock tree row {figure['instances']} instances, over the limit of {limits.max_tree_cells}")
     return figure, lines, misses
 
 
@@ -447,12 +461,20 @@ def main():
     parser.add_argument("--clock-fanout", type=int, default=8, help="loads of a full clock leaf")
     parser.add_argument("--spare-radius", type=float, default=150.0, help="distance in um that the spare count uses")
     parser.add_argument("--max-mean-arrival", type=float, metavar="NS")
-    parser.add_argument("--max-port-skew", type=float, metavar="NS", help="in mode func at the slow corner")
-    parser.add_argument("--max-cells", type=int, metavar="N")
+    parser.add_argument("--max-port-skew", type=float, nargs="+", metavar="NS",
+                        help="in mode func: at the slow corner, or at the slow, typical and fast corners")
+    parser.add_argument("--max-cells", type=int, metavar="N", help="cells from the port to the deepest clock pin")
+    parser.add_argument("--max-median-cells", type=float, metavar="N",
+                        help="median of the cells from the port to a register clock pin")
     parser.add_argument("--max-spare-distance", type=float, metavar="UM")
+    parser.add_argument("--max-far-spares", type=int, metavar="N",
+                        help="spare flops farther than --spare-radius from an ungated leaf with a free slot")
     parser.add_argument("--max-tree-power", type=float, metavar="MW")
+    parser.add_argument("--max-tree-cells", type=int, metavar="N", help="instances of the clock tree row")
     parser.add_argument("--out", required=True, help="folder for clock_figures.json and clock_figures.txt")
     args = parser.parse_args()
+    if args.max_port_skew is not None and len(args.max_port_skew) not in (1, len(CORNERS)):
+        parser.error(f"--max-port-skew takes one limit or {len(CORNERS)}, not {len(args.max_port_skew)}")
 
     figures = {}
     errors = {}
@@ -490,7 +512,8 @@ def main():
         misses += [f"{part}: {miss}" for miss in missed]
 
     limits = {name: getattr(args, name) for name in ("max_mean_arrival", "max_port_skew", "max_cells",
-                                                      "max_spare_distance", "max_tree_power")}
+                                                      "max_median_cells", "max_spare_distance", "max_far_spares",
+                                                      "max_tree_power", "max_tree_cells")}
     status = "FAIL" if errors or misses else "PASS"
     header = [f"clock figures of {args.clock}"]
     if timing:
@@ -501,7 +524,8 @@ def main():
                                ("power breakdown", args.power_breakdown, ("power",))):
         if path and set(parts) & set(args.parts):
             header.append(f"  {label}: {path}")
-    set_limits = ", ".join(f"{name} {value:g}" for name, value in limits.items() if value is not None)
+    set_limits = ", ".join(f"{name} {' / '.join(f'{item:g}' for item in value) if isinstance(value, list) else f'{value:g}'}"
+                           for name, value in limits.items() if value is not None)
     header.append(f"  limits: {set_limits or 'none'}")
     result = [f"clock_figures: {part} FAIL, {message}" for part, message in errors.items()]
     result += [f"clock_figures: limit missed, {miss}" for miss in misses]
