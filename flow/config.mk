@@ -82,12 +82,19 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pass_buffers.tcl
 # Balanced against the flops behind the SRAM clock gates, the tree of clk
 # took 2.9 to 3.2 ns, and in scan every input then needed over 3 ns of hold
 # delay, more than the bus's function budget leaves. Without that balancing
-# the gated flops come about 0.6 ns late and the tree takes 2.0 to 2.8 ns.
+# the gated flops come about 0.6 ns late.
+# The tree builder sets repeaters at least 151.2 um apart on this kit. At
+# that spacing the chains of small inverters that span the 3.2 mm die set
+# the depth of the tree; at 300 um a register's clock pin stands 16 to 22
+# cells below the port. Clusters of at most 175 um across keep enough
+# ungated leaves with a free slot near the spare flops (the spare reach of
+# make clock-figures). runs/j1 gives the trials behind both values.
 export CTS_CLUSTER_SIZE = 7
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 175
+export CTS_BUF_DISTANCE = 300
 export CTS_MAX_SKEW = 0.3
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -max_skew $(CTS_MAX_SKEW) -no_insertion_delay -repair_clock_nets
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -no_insertion_delay -repair_clock_nets
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
