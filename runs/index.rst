@@ -1053,6 +1053,66 @@ kept.
      - 862,985
      - 54.0%
 
+   * - j0
+     - 2026-12-22
+     - Rebuild of commit ca7eb68 (the baseline before the mends), make all with 6 threads: final DEF without its header equal to f11's; reference for the clock tree trials
+     - route (ECO)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - j1 A to J
+     - 2026-12-22
+     - Clock tree step on a copy of f13's placement with the tree builder's settings changed: no inverters (A, C), repeaters up to 250 to 400 um apart (B to J), leaf clusters bounded at 100 to 200 um across (D to J); 13 to 28 cells deep against 31 to 40
+     - clock tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - j1 F, D, H, I, J
+     - 2026-12-22
+     - Five of the trials routed through the ECO stage with the sign-off clocks check: H (repeaters up to 300 um, clusters up to 175 um) alone met all five baseline clock figures, port skew 459 / 288 / 189 ps
+     - route (ECO), sign-off clocks only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - f14, s24
+     - 2026-12-22
+     - Record build of the new clock tree settings at commit 9b32873 with --record: SIGNOFF PASS with 30 checks; the own scan chain view check failed on the DEF digest in its header; folder removed before its logs were read
+     - sign-off, PASS; own check FAIL
+     - +0.851
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 839,804
+     - 53.6%
+
+   * - f15, s25
+     - 2026-12-22
+     - Record build again from an empty folder at commit e8418fc, final DEF equal to f14's: SIGNOFF PASS with 30 checks, every own check passing; 922,184 nJ, power_mw 59.54, clock tree row 9.30 mW (2,273 instances, 16 to 22 deep)
+     - sign-off, PASS
+     - +0.851
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 839,804
+     - 53.6%
+
 Records
 -------
 
@@ -1093,3 +1153,4 @@ Records
 - `Baseline of revision 1.4 (f10, s17, s18, f11, s19) <f11-baseline-1-4.rst>`__
 - `Trial trees of the clock distribution plan (w1 to w4, x0a, x0b, x1) <x1-clock-trials.rst>`__
 - `Three RTL mends of revision 1.4 (h1 to h3, f12, s20, f13, s21 to s23) <h1-rtl-mends-1-4.rst>`__
+- `The clk tree of the mended layout brought back to the baseline's figures (j0, j1, f14, s24, f15, s25) <j1-clock-tree-1-4.rst>`__
