@@ -262,7 +262,8 @@ Clock tree
 
 ``clk`` enters at the west end of the south opening and the tree builder
 takes it through the channels to band N, with clusters of at most seven
-sinks and a skew limit of 0.3 ns. The Liberty fanout limit is eight, and
+sinks and at most 175 um across, repeaters up to 300 um apart and a skew
+limit of 0.3 ns. The Liberty fanout limit is eight, and
 from release 1.1 the leaves keep one place free for a spare flop (section
 Spare cells). The ring and TAP clocks get trees of their own.
 
@@ -306,17 +307,21 @@ macro clock pins (runs/f9, section Clock gates against their leaves).
 
 ``make clock-figures`` counts the cells on every register's clock path from
 the timing graph. Most of the tree's cells are inverters of 40 to 120 ps
-each at the slow corner, so the count is not a count of buffers. In release
-1.3 (a rebuild of build f9) a register stands 31 to 38 cells below the port,
-the same range as the tree builder's own report of path depth, and 2,237 of
-the 2,695 cells on those paths are inverters, 134 buffers and 324 clock
-gates and copies. The layout of record, the baseline of revision 1.4 (build
-f11, the same flow on new placement), has 23 to 32 cells on a register's
-clock path, with the gates and copies 23 to 27 cells below the port, and a
-later mean arrival, because its trunk uses more small inverters and
-buffers.
+each at the slow corner, so the count is not a count of buffers. The tree
+builder spaces its repeaters at least 151.2 um apart on this kit, and at
+that spacing the trunk across the die is a long chain of small inverters,
+whose length, not the gates, sets the depth, and which the placement
+changes. In release 1.3 (a rebuild of build f9) a register stands 31 to 38
+cells below the port, and the baseline of revision 1.4 (build f11, the same
+flow on new placement) 23 to 32. With repeaters up to 300 um apart, the
+layout of record (build f15) has 16 to 22 cells on a register's clock path,
+median 20, with the gates and copies 17 or 18 cells below the port; 1,756
+of the 2,202 cells on those paths are inverters, 136 buffers and 310 clock
+gates and copies. The bound on a cluster's span keeps ungated leaves near
+the spare flops, which the wider spacing would otherwise fill from farther
+away.
 
-.. list-table:: Clock arrival at the rising-edge registers and SRAM clock pins after routing and the ECO, without derates (views of build f11; ``clk`` of release 1.3 from a rebuild of build f9)
+.. list-table:: Clock arrival at the rising-edge registers and SRAM clock pins after routing and the ECO, without derates (views of build f15; ``clk`` of the baseline from build f11 and of release 1.3 from a rebuild of build f9)
    :header-rows: 1
 
    * - Clock
@@ -325,6 +330,11 @@ buffers.
      - Typical corner (ns)
      - Fast corner (ns)
    * - ``clk``
+     - 6,660
+     - 1.424 to 2.235, mean 1.893
+     - 0.908 to 1.416, mean 1.202
+     - 0.630 to 0.963, mean 0.822
+   * - ``clk``, baseline (f11)
      - 6,657
      - 2.283 to 3.024, mean 2.781
      - 1.409 to 1.870, mean 1.716
@@ -336,18 +346,18 @@ buffers.
      - 0.902 to 1.237, mean 1.098
    * - ``ring_clk``
      - 44
-     - 0.305 to 0.309
-     - 0.194 to 0.198
-     - 0.133 to 0.138
+     - 0.319 to 0.322
+     - 0.206 to 0.208
+     - 0.148 to 0.150
    * - ``tck``
-     - 77
-     - 0.476 to 0.489
-     - 0.299 to 0.319
-     - 0.203 to 0.228
+     - 72
+     - 1.040 to 1.054
+     - 0.659 to 0.675
+     - 0.451 to 0.466
 
-The clock trees of build f11 have 2,325 cells, the clock gates and their
-copies included (``make census``). The paths of ``clk`` hold 2,293 of them:
-1,761 inverters, 227 buffers and 305 clock gates and copies.
+The clock trees of build f15 have 2,280 cells, the clock gates and their
+copies included (``make census``), and the clock tree row of its power
+breakdown is 9.30 mW (2,273 instances) against the baseline's 9.64 mW.
 
 The spread of ``clk`` is the gated capture flops. A scan chain that starts
 or ends at a capture flop makes it a port register, which sign-off holds
@@ -368,10 +378,10 @@ margin of 0.1 ns, because the SRAMs ask for a hold time of 0.4 ns (fast) to
 Revision 1.4: a distribution of ``clk`` designed for the floorplan (plan)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This is the change plan of revision 1.4. The flow still builds the tree of
-release 1.3 described above. On the baseline of revision 1.4 (build f11,
-the 1.3 flow on the RTL of IDCODE version 5) that tree puts every register
-23 to 32 cells below the ``clk`` pin. Its sign-off run s19 gives a mean
+This is the change plan of revision 1.4. The flow builds the tree described
+above. On the baseline of revision 1.4 (build f11, the 1.3 flow on the RTL
+of IDCODE version 5), whose figures the plan starts from, the tree of
+release 1.3 puts every register 23 to 32 cells below the ``clk`` pin. Its sign-off run s19 gives a mean
 arrival of 2.748 ns at the slow corner and a port-register skew of 479 ps
 (the views without derates give 2.781 ns and 498 ps), and the clock tree
 row of its power breakdown is 9.64 mW. In 1.4 a distribution placed by a
