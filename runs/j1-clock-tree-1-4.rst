@@ -345,7 +345,9 @@ instances, the 15 macros among them. The worst hold slack (+0.090 ns at the
 fast corner) is on a path into an SRAM's ``A_DIN``.
 
 CI (``.ci/run``) on a fresh clone of ``9b32873`` with an empty ``HOME``
-passed 14 of 14 steps in about 15 minutes.
+passed 14 of 14 steps in about 15 minutes, and on a fresh clone of
+``5556505`` (the records and the floorplan document added) in 11 minutes,
+its eleven bench runs taking 54 s.
 
 The change on the baseline's routed database was not needed, and no ECO
 script was written for it. The scripts of the earlier metal-only changes

@@ -7,7 +7,7 @@ model of the camera pan to those vectors once a field, and sends vectors and
 model to the interpolator. It is one flat block on IHP SG13G2 at 120 MHz, with
 15 single-port SRAMs, full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![Revision 1.4 with the three RTL mends, routed (build f13)](doc/images/layout.png)
+![Revision 1.4 with the three RTL mends and the present clock tree settings, routed (build f15)](doc/images/layout.png)
 
 **Release 1.3 is the current release** (tag `v1.3`). It lowers the
 function's power on new base layers in the frame of 1.0: clock gates on the
@@ -33,21 +33,21 @@ now carries three mends of the RTL, which release 1.3 lacks as well:
   field can run with a mixture of two settings words.
 - The RTL assertions hold off in scan and until the reset after it.
 
-The mended design is laid out by a new run of the whole flow, not by an ECO.
-`make signoff SIGNOFF_FLAGS=--record` on commit `3a112ac` ends in SIGNOFF
-PASS: run s23 of `signoff/motion_estimator.toml`, 29 checks passed,
-the locked energy goal and the planted fault `flags_kept_in_reset` among
-them. Its layout is build f13, made from an empty folder at commit
-`cbf1651`, which has the same RTL, constraints and flow; at the later
-commits only synthesis ran again, on the content of the design description,
-and gave the same netlist, so no later stage was redone. That build ran
-outside the project's parent folder, so the sign-off run could not compare
-the lock and marked it not applicable; `make lock` on commit `3a112ac` in
-the project's own checkout passed it. Every own check passes
-on the same build, `port-compare` against the RTL of 1.3 with its three
-declared differences, `energy-check` and the clock figures among them.
-`signoff/pending` is empty. The figures below come from f13 and s23 unless a
-row says otherwise; runs/h1 records the mends, their tests and these runs,
+The mended design is laid out by a new run of the whole flow, not by an ECO,
+with the tree builder's repeaters up to 300 um apart and its leaf clusters
+at most 175 um across, which keep each of the five clock figures within the
+baseline's (runs/j1). `make signoff SIGNOFF_FLAGS=--record` from an empty
+folder at commit `e8418fc` ends in SIGNOFF PASS: run s25 of
+`signoff/motion_estimator.toml`, 30 checks passed, the lock, the locked
+energy goal and the planted fault `flags_kept_in_reset` among them. Its
+layout is build f15, whose final DEF equals that of build f14 of commit
+`9b32873` (sign-off run s24, also SIGNOFF PASS); the commits since
+`e8418fc` change only documents, records and generated tables. Every own
+check passes on the same build, `port-compare` against the RTL of 1.3 with
+its three declared differences, `energy-check` and the clock figures with
+the baseline's limits among them. `signoff/pending` is empty. The figures
+below come from f15 and s25 unless a row says otherwise; runs/j1 records
+the tree settings and these runs, runs/h1 the mends and their tests,
 runs/f11 the baseline beside release 1.3, runs/k1 the survivor tests and
 runs/x1 the trial trees of the clock plan.
 
@@ -74,53 +74,53 @@ layout.
 ## Targets and results
 
 Figures of main, the baseline of revision 1.4 with the three mends, from
-build f13 and its sign-off run s23 on commit `3a112ac`, recorded in
+build f15 and its sign-off run s25 on commit `e8418fc`, recorded in
 `runs/signoff.csv`; the own checks ran on the same build. The baseline's
-figures (f11, s19) stand beside them in runs/h1 and in brackets below where
+figures (f11, s19) stand beside them in runs/j1 and in brackets below where
 they differ, and release 1.3's (f9, s16) in runs/f11. Timing is with 5% OCV
 and the locked uncertainty. The table of runs and the records are in
 [runs/](runs/index.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Workload energy, sign-off figure `workload_energy_nj` | at most 1,420,614 nJ (85% of s15's 1,671,311) | 954,545 nJ (baseline 928,847; release 1.3: 950,346) | s23 |
-| Workload energy, own estimate (each SRAM access at the Liberty's energy) | at most 1,672,034 nJ (85% of s15's 1,967,099) | 1,432,900 nJ (baseline 1,407,204; release 1.3: 1,428,699) | `make energy-check`, s23 |
-| Function power `power_mw`, workload run `+test=workload +case=r1 +ring` | none; the goal is on energy | 61.63 mW (baseline 59.97; release 1.3: 61.35), `workload_ns` 15,489,536 | s23 |
-| Mean `clk` arrival at the registers, slow corner, no derates | 2.0 ns for release 1.4 | 2.792 ns (2.750 ns in the sign-off run); baseline 2.781 ns, release 1.3: 2.585 ns | `make clock-figures`, f13 |
-| Port-register skew of `clk`, slow / typical / fast | 500 ps (sign-off); 200 ps at the slow corner for release 1.4 | 485 / 301 / 204 ps (baseline 479 / 297 / 195; release 1.3: 453 / 293 / 195) | s23, `make clock-figures` |
-| Cells from the `clk` port to a register clock pin, gates and copies counted | 14 for release 1.4 | 31 to 40, median 37, 2,481 of the 3,054 cells inverters (baseline 23 to 32; release 1.3: 31 to 38) | `make clock-figures`, f13 |
-| Spare flop to an ungated clock leaf with a free slot | 150 um for release 1.4 | 51 of 122 over 150 um, 789.5 um at most (baseline 54, 947.6 um; release 1.3: 47, 963.5 um) | `make clock-figures`, f13 |
-| Clock tree row of the power breakdown | no higher than the baseline's for release 1.4 | 11.18 mW, 3,110 cells (baseline 9.64 mW, 2,323 cells; release 1.3: 10.80 mW) | `make power-breakdown`, s23 |
-| Setup, func and bist, slow / typical / fast corner | >= 0 ns | +0.634 / +2.255 / +2.839 ns | s23 |
-| Setup, shift and capture at 25 MHz, slow / typical / fast | >= 0 ns | +2.928 / +3.587 / +3.954 ns | s23 |
-| Hold, every mode, slow / typical / fast | >= 0 ns | +0.271 / +0.161 / +0.090 ns (func and bist); +0.287 / +0.166 / +0.092 ns (shift and capture) | s23 |
-| Port budgets: west streams, east streams, pass-through bus | 3.3, 4.2, 4.5 ns outside, from the mean clock arrival | met in func and bist at every corner | s23 |
-| Port budgets: ring, TAP, and every port in scan | 40% of the period at the pin | met | s23 |
-| Slew, capacitance, fanout, port buffers | Liberty, fanout 8 | met | s23 |
-| Throughput | 480 cycles a block | 451 | bench, s23 |
-| Fit | 40,000 cycles | 10,765 | bench, s23 |
-| Ports against release 1.3 | every port cycle for cycle, but for the IDCODE and the three mends | eight of the eleven bench runs give the same port trace as the RTL of 1.3 (`29eae9e`) with its IDCODE set to version 5; the BIST run (every BIST start holds the function half a TCK period earlier), the scan run and the run of ring updates at the end of a reset differ, as `PORT_DIFFER` declares, and release 1.3 fails them | `make port-compare`, f13 |
-| BIST and IDCODE through the TAP | 20,000 cycles, every flag right; IDCODE 0x54D45001; no stream word taken from 12 cycles after the falling TCK edge in Update-DR | 5,253 at TCK 50 ns, all 15 macros pass; four stuck-bit runs give their flags; IDCODE read; the last word at 3 cycles after that edge with TCK at 200, 300 and 500 ns; also on the final netlist | bench and gatesim, s23 |
-| Static IR drop, functional workload | 2% a rail | VDD 0.31%, VSS 0.24% | s23 |
-| Static IR drop, 1.25 times BIST power | 2% a rail | VDD 1.11%, VSS 0.80% | `make ir-bist`, f13 |
-| Scan | 16 chains within 2%, hops <= 200 um, a lockup at each clock change | 16 chains of 418 or 419 flops (6,689), longest hop 155.2 um, one lockup (`clk` to `ring_clk`) | `make scan-checks`, f13 |
-| Scan shift and capture at gate level | every chain shifts; every observed pin flips its bit | 27,283 shifts, 0 errors; 265 capture patterns, 0 errors | `make scan-shift`, `make scan-capture`, f13 |
-| Hold cells | 10% of cell area | 3.45% (2,618 cells) | `make hold-area`, f13 |
-| Outline | about 2:1, as in 1.0 | die 3,205.44 x 1,602.72 um (5.137 mm2), core 422 rows, rows one site short at the west and east edges | s23 |
-| GDS inside the die | every shape of every layer | 37 layers, 143,835,562 shapes, all inside | `make gds-inside`, f13 |
-| Frame as in 1.0 | die, pins, supply pins and straps, tracks, view LEF | all the same | `make base-compare`, f13 |
-| Spare cells | every cell within 150 um of a cluster | 122 clusters, 1,586 cells, none in use, 145.0 um, 2.64% | `make spare-checks`, f13 |
-| IDCODE tie pairs | bits 31 to 1, side by side near the TAP | 31 pairs, value 0x54D45001 | `make spare-checks`, f13 |
-| Decap | none set | 156,604 cells, 5.33 nF at the typical corner | `make decap-capacitance`, f13 |
-| Utilization | 50 to 56% (floorplan check's band) | 54.0% (cells 0.863 mm2, macros 1.900 mm2) | s23 |
-| Layers | signals Metal1 to Metal5, TopMetal2 free | as limited; nothing on TopMetal2 | s23, `make views-check` |
-| Size | about 31,000 placed, 62,000 locked ceiling | 51,699 placed, 1,586 of them spares; 34,535 cells without buffers and ties | s23 |
-| No unknown control output after reset | four-state | passes on the RTL and the final netlist | `make four-state`, `make four-state-gate`, f13 |
-| Equivalence, final netlist to RTL | proof | final to synthesized netlist proved in full (`scan_en` held at 0); synthesized netlist to RTL proved but for 163 of 24,049 points, which 20,000 random cycles compare | s23 |
-| Coverage | 90% lines and branches | 99.1% lines, 97.4% branches | s23 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20; the five survivors show at no port in function, each with its reason (runs/k1), and `make hand-mutants` passes with the eleven runs (runs/h1); the flags kept through a reset, planted as a fault, fail the bench | s23 |
-| Bench time | the command notes over 40 s | 40 s for the eleven runs in s23 beside the own checks, 46 s in CI; 59 s for the nine runs of the baseline on an idle machine (k3) | s23, CI of `3a112ac`, k3 |
-| DRC and LVS | no marker | both pass with the kit's main rules; the extra rules were not run on revision 1.4 (release 1.3: run d4, no marker) | s23 |
+| Workload energy, sign-off figure `workload_energy_nj` | at most 1,420,614 nJ (85% of s15's 1,671,311) | 922,184 nJ (baseline 928,847; release 1.3: 950,346) | s25 |
+| Workload energy, own estimate (each SRAM access at the Liberty's energy) | at most 1,672,034 nJ (85% of s15's 1,967,099) | 1,400,535 nJ (baseline 1,407,204; release 1.3: 1,428,699) | `make energy-check`, s25 |
+| Function power `power_mw`, workload run `+test=workload +case=r1 +ring` | none; the goal is on energy | 59.54 mW (baseline 59.97; release 1.3: 61.35), `workload_ns` 15,489,536 | s25 |
+| Mean `clk` arrival at the registers, slow corner, no derates | 2.0 ns for release 1.4 | 1.893 ns (1.873 ns in the sign-off run); baseline 2.781 ns, release 1.3: 2.585 ns | `make clock-figures`, f15 |
+| Port-register skew of `clk`, slow / typical / fast | 500 ps (sign-off); 200 ps at the slow corner for release 1.4 | 459 / 288 / 189 ps (baseline 479 / 297 / 195; release 1.3: 453 / 293 / 195) | s25, `make clock-figures` |
+| Cells from the `clk` port to a register clock pin, gates and copies counted | 14 for release 1.4 | 16 to 22, median 20, 1,756 of the 2,202 cells inverters (baseline 23 to 32, median 28; release 1.3: 31 to 38) | `make clock-figures`, f15 |
+| Spare flop to an ungated clock leaf with a free slot | 150 um for release 1.4 | 50 of 122 over 150 um, 847.8 um at most (baseline 54, 947.6 um; release 1.3: 47, 963.5 um) | `make clock-figures`, f15 |
+| Clock tree row of the power breakdown | no higher than the baseline's for release 1.4 | 9.30 mW, 2,273 instances (baseline 9.64 mW, 2,323; release 1.3: 10.80 mW) | `make energy-check`, s25 |
+| Setup, func and bist, slow / typical / fast corner | >= 0 ns | +0.851 / +2.341 / +2.836 ns | s25 |
+| Setup, shift and capture at 25 MHz, slow / typical / fast | >= 0 ns | +3.206 / +3.764 / +4.075 ns | s25 |
+| Hold, every mode, slow / typical / fast | >= 0 ns | +0.246 / +0.157 / +0.090 ns (func and bist); +0.302 / +0.171 / +0.092 ns (shift and capture) | s25 |
+| Port budgets: west streams, east streams, pass-through bus | 3.3, 4.2, 4.5 ns outside, from the mean clock arrival | met in func and bist at every corner | s25 |
+| Port budgets: ring, TAP, and every port in scan | 40% of the period at the pin | met | s25 |
+| Slew, capacitance, fanout, port buffers | Liberty, fanout 8 | met | s25 |
+| Throughput | 480 cycles a block | 451 | bench, s25 |
+| Fit | 40,000 cycles | 10,765 | bench, s25 |
+| Ports against release 1.3 | every port cycle for cycle, but for the IDCODE and the three mends | eight of the eleven bench runs give the same port trace as the RTL of 1.3 (`29eae9e`) with its IDCODE set to version 5; the BIST run (every BIST start holds the function half a TCK period earlier), the scan run and the run of ring updates at the end of a reset differ, as `PORT_DIFFER` declares, and release 1.3 fails them | `make port-compare`, f15 |
+| BIST and IDCODE through the TAP | 20,000 cycles, every flag right; IDCODE 0x54D45001; no stream word taken from 12 cycles after the falling TCK edge in Update-DR | 5,253 at TCK 50 ns, all 15 macros pass; four stuck-bit runs give their flags; IDCODE read; the last word at 3 cycles after that edge with TCK at 200, 300 and 500 ns; also on the final netlist | bench and gatesim, s25 |
+| Static IR drop, functional workload | 2% a rail | VDD 0.29%, VSS 0.23% | s25 |
+| Static IR drop, 1.25 times BIST power | 2% a rail | VDD 1.09%, VSS 0.79% | `make ir-bist`, f15 |
+| Scan | 16 chains within 2%, hops <= 200 um, a lockup at each clock change | 16 chains of 418 or 419 flops (6,689), longest hop 155.2 um, one lockup (`clk` to `ring_clk`) | `make scan-checks`, f15 |
+| Scan shift and capture at gate level | every chain shifts; every observed pin flips its bit | 27,283 shifts, 0 errors; 265 capture patterns, 0 errors | `make scan-shift`, `make scan-capture`, f15 |
+| Hold cells | 10% of cell area | 2.01% (1,483 cells) | `make hold-area`, f15 |
+| Outline | about 2:1, as in 1.0 | die 3,205.44 x 1,602.72 um (5.137 mm2), core 422 rows, rows one site short at the west and east edges | s25 |
+| GDS inside the die | every shape of every layer | 37 layers, 143,722,101 shapes, all inside | `make gds-inside`, f15 |
+| Frame as in 1.0 | die, pins, supply pins and straps, tracks, view LEF | all the same | `make base-compare`, f15 |
+| Spare cells | every cell within 150 um of a cluster | 122 clusters, 1,586 cells, none in use, 145.0 um, 2.71% | `make spare-checks`, f15 |
+| IDCODE tie pairs | bits 31 to 1, side by side near the TAP | 31 pairs, value 0x54D45001 | `make spare-checks`, f15 |
+| Decap | none set | 158,835 cells, 5.41 nF at the typical corner | `make decap-capacitance`, f15 |
+| Utilization | 50 to 56% (floorplan check's band) | 53.6% (cells 0.840 mm2, macros 1.900 mm2) | s25 |
+| Layers | signals Metal1 to Metal5, TopMetal2 free | as limited; nothing on TopMetal2 | s25, `make views-check` |
+| Size | about 31,000 placed, 62,000 locked ceiling | 49,715 placed, 1,586 of them spares and 15 macros; 34,535 cells without buffers and ties | `make census`, f15; s25 |
+| No unknown control output after reset | four-state | passes on the RTL and the final netlist | `make four-state`, `make four-state-gate`, f15 |
+| Equivalence, final netlist to RTL | proof | final to synthesized netlist proved in full (`scan_en` held at 0); synthesized netlist to RTL proved but for 165 of 24,049 points, which 20,000 random cycles compare | s25 |
+| Coverage | 90% lines and branches | 99.1% lines, 97.4% branches | s25 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20; the five survivors show at no port in function, each with its reason (runs/k1), and `make hand-mutants` passes with the eleven runs (runs/h1); the flags kept through a reset, planted as a fault, fail the bench | s25 |
+| Bench time | the command notes over 40 s | 47 s for the eleven runs in s25 beside the own checks, 54 s in CI; 59 s for the nine runs of the baseline on an idle machine (k3) | s25, CI of `5556505`, k3 |
+| DRC and LVS | no marker | both pass with the kit's main rules; the extra rules were not run on revision 1.4 (release 1.3: run d4, no marker) | s25 |
 
 ## Status
 
@@ -137,6 +137,7 @@ and the locked uncertainty. The table of runs and the records are in
 | Release 1.3: power recovery (three fixes), both energy figures under 85% of the baseline, the port comparison, every mask new, IDCODE version 4; review Z6 to Z11 | closed |
 | Revision 1.4 baseline: IDCODE version 5, tests for the mutant survivors of 1.3, layout and sign-off with the flow of 1.3, the five clock figures with their scripts, the change plan of the distribution reviewed; review K1 to K14 | closed |
 | Revision 1.4 mends: the TAP's updates on the falling TCK edge, the settings copy at the end of a core reset, the RTL assertions in scan; a test for each that fails before the mend; a new layout by the flow and SIGNOFF PASS (runs/h1) | closed |
+| Revision 1.4 clock tree of the mended layout: each of the five clock figures within the baseline's, held by `make clock-figures` (runs/j1) | closed |
 | Interface and specification: the ring's fourth shifting edge, the histogram row at 12 lanes, and seven points stated where a reader looks | closed |
 | Revision 1.4 lock: the bench, cases and design description, and the energy goal in the locked limits | open |
 | Release 1.4: the clock distribution built and signed off against its five targets | open |
@@ -155,23 +156,28 @@ end of a core reset (`041e26a`), recorded in runs/h1.
 
 Open, with reasons:
 
-- Clock: main misses all five clock targets of release 1.4, since its tree
-  is that of the 1.3 flow: a mean arrival of 2.792 ns, 485 ps of port skew
-  (15 ps inside the sign-off limit of 500 ps), 31 to 40 cells, 51 spare
-  flops more than 150 um from an ungated leaf with room, and a tree row of
-  11.18 mW. The baseline had missed four and met the fifth by definition.
-  On the mended layout the tree builder built deep inverter chains again,
-  as in release 1.3: 3,110 cells and 11.18 mW against the baseline's 2,323
-  cells and 9.64 mW, which raises the workload's energy to 954,545 nJ from
-  the baseline's 928,847 nJ (still under the locked goal).
-  The plan meets all five targets on trial x1 (runs/x1) on the baseline's
-  placement, but its tree power is 9.60 mW against the baseline's 9.64 mW
-  on a model that reads 2.3% high, and no trial was routed or run through
-  the sign-off power check. Its baseline figures and the energy goal
-  planned for the lock of 1.4 refer to f11, not to the mended layout. The
-  plan also needs the spare check to count an unloaded leaf of `clk` as a
-  leaf with free slots, and the power breakdown's clock tree row to take
-  the new cell names.
+- Clock: main meets two of the five clock targets of release 1.4, the mean
+  arrival (1.893 ns against 2.0 ns) and the tree row (9.30 mW against the
+  baseline's 9.64 mW), and misses three: 459 ps of port skew against 200 ps
+  (41 ps inside the sign-off limit of 500 ps), 16 to 22 cells against 14,
+  and 50 spare flops more than 150 um from an ungated leaf with room
+  against none. `make clock-figures` holds the layout to the baseline's
+  figures by default; at the fast corner its port skew of 189 ps is 6 ps
+  inside the baseline's 195 ps, and the routed trials of runs/j1 gave 186
+  to 201 ps there, so a new placement may miss it. The plan meets all five
+  targets on trial x1 (runs/x1) on the baseline's placement, but its tree
+  power is 9.60 mW, above f15's 9.30 mW, on a model that reads 2.3% high,
+  and no trial of it was routed or run through the sign-off power check.
+  Its baseline figures and the energy goal planned for the lock of 1.4
+  refer to f11 (928,847 nJ; f15 922,184 nJ). The plan also needs the spare
+  check to count an unloaded leaf of `clk` as a leaf with free slots, and
+  the power breakdown's clock tree row to take the new cell names.
+- The `tck` tree is 12 to 13 cells deep (the tree builder's report), with
+  a mean arrival of 1.048 ns at the slow corner (views of f15) against
+  0.48 ns in the baseline f11; it grew with the mends (1.306 ns in f13,
+  with the tree builder settings of 1.3), and the cause has not been looked
+  into. The TAP's timing passes in s25 (`tap_tdo` keeps 3.206 ns of output
+  setup slack in shift at the slow corner).
 - Settings: the skew test (`make ring-skew`) models the crossing by fixed
   delays on a copy of the RTL, within the bound of its constraint, and a
   late first synchronizer stage by the toggle's delay; metastability itself
@@ -183,8 +189,8 @@ Open, with reasons:
   it checks only that the working run passes and that the two differ.
 - Tools: the flow's clock tree settings (`flow/config.mk`) hold a skew bound
   that only the router's tree builder takes, outside `tools/`; the plan
-  moves it there when the flow changes for 1.4.
-- Mutants: five survivors in s23, each named by file, line and change in
+  moves it there when the clock distribution of 1.4 changes the flow.
+- Mutants: five survivors in s25, each named by file, line and change in
   runs/k1 (now `me_ref_strip.sv:394`, `me_search.sv:1005`,
   `me_sram_512x32.sv:91`, `me_fit.sv:297` and `me_solve.sv:366`). The
   left-edge mask of `u_ref_strip`, the y rounding bit of the global model
@@ -193,17 +199,17 @@ Open, with reasons:
   any port in function. These reasons rest on reading the RTL and on `make
   hand-mutants`, not on a proof. A power-only mutant (an enable stuck on)
   changes no port, so only the power check would see it.
-- The eleven bench runs took 40 s in s23 and 46 s in CI, at the 40 s at
+- The eleven bench runs took 47 s in s25 and 54 s in CI, over the 40 s at
   which the command notes that gatesim and mutants slow down; the rounding
   run for a survivor takes about 12 s of it, because its model needs a
   whole field.
-- Test: 797 stuck-at pin faults on the blocking gates of the data inputs
+- Test: 789 stuck-at pin faults on the blocking gates of the data inputs
   and 12 on the handshake multiplexers cannot be detected (`make
-  input-faults`, f13; integration notes, section Known limits).
+  input-faults`, f15; integration notes, section Known limits).
 - DRC: the kit's density rules were not run, and the flow draws no metal
   fill. The extra rules were not run on revision 1.4.
 - The sign-off command's rtl check, synthesized netlist against the RTL,
-  settles 163 of 24,049 compare points (`u_fit.start_x` and others) by
+  settles 165 of 24,049 compare points (`u_fit.start_x` and others) by
   20,000 random cycles, not by proof, as in 1.2 and 1.3; its equiv check,
   final netlist against the synthesized one, proves every output, register
   and macro input.
@@ -211,14 +217,15 @@ Open, with reasons:
   enable duties although the macro clocks are gated, so it credits a bank
   enabled less often with more than it saves (power document, section SRAM
   energy in the sign-off figure). Both energy figures are recorded.
-- The one changed tie connection of the IDCODE moved the placement, and the
-  tree of the baseline differs from that of 1.3: 0.2 ns later on average,
-  26 ps more port skew, 1.16 mW less (runs/f11). The mended layout's tree
-  differs from both (above), so the tree builder's result on this flow
-  follows small changes of the placement.
+- The tree builder's result follows small changes of the placement: the
+  one changed tie connection of the IDCODE put the baseline's tree 0.2 ns
+  later than 1.3's on average (runs/f11), and the present settings were
+  chosen on trials of the mended placement (runs/j1), so a new placement
+  may need them chosen again.
 - The layout is a new run of the flow, so no ECO or metal change of an
-  earlier release applies to it; the change of release 1.2 and its scripts
-  stand at commit `2928385` (`eco/rev12/`), as the release history says.
+  earlier release applies to it, and no change was made on the baseline's
+  routed database; the change of release 1.2 and its scripts stand at
+  commit `2928385` (`eco/rev12/`), as the release history says.
 
 ## Building
 
@@ -240,22 +247,22 @@ content of its inputs changes.
 | `make power-breakdown` | function power of a sign-off run by unit and kind, SRAM accesses and the own SRAM energy estimate (`POWER_RUN`, `POWER_RUN_NAME`), beside an earlier breakdown with `POWER_BASELINE` (such as `doc/generated/power_breakdown_s17.json`, release 1.3), after `make signoff`; `power-breakdown-negative` holds it to damaged copies |
 | `make signoff` | everything from a clean checkout: the sign-off run and the own checks side by side, then the energy checks and the clock figures on the run |
 | `make cases` | the test cases, from the reference model |
-| `make clock-figures` | the five clock figures of revision 1.4 on the final layout: mean `clk` arrival, port-register skew at every corner, cells on every register's clock path, the spares' reach to an ungated leaf and the clock tree's power row; the 1.4 limits as options (`CLOCK_LIMITS`), and `clock-figures-negative` |
+| `make clock-figures` | the five clock figures of revision 1.4 on the final layout: mean `clk` arrival, port-register skew at every corner, cells on every register's clock path, the spares' reach to an ungated leaf and the clock tree's power row; held by default to the baseline's figures (`CLOCK_BASELINE`, build f11), other limits such as the 1.4 targets (`CLOCK_TARGETS`) through `CLOCK_LIMITS`, and `clock-figures-negative` |
 | `make clock-plan`, `make clock-plan-trial` | the derivation of the planned distribution and its tables (`doc/generated/clock_plan.rst`), and the trial tree on the baseline's placement that they rest on; `clock-plan-negative` |
 | `make ring-skew` | the settings crossing at the end of a core reset on a copy of the RTL whose held word and update toggle reach `clk` through unequal delays (`tb/me_ring_skew_tb.sv`); `ring-skew-negative` |
 | `make hand-mutants` | the survivors of the mutant check written by hand into copies of the RTL: the one with a test must fail, the others pass every run (about 10 minutes) |
 
 The test command is `make ci`; `.ci/run` installs what it needs first. CI
-from a fresh clone of commit `3a112ac` with an empty `HOME` passed 14 of 14
-steps in 15 minutes on 15 cores, with the record sign-off s23 running beside
-it (lock, design, bench with coverage and mutants, the port comparison and
+from a fresh clone of commit `5556505` with an empty `HOME` passed 14 of 14
+steps in 11 minutes on 15 cores, on an otherwise idle machine (lock, design,
+bench with coverage and mutants, the port comparison and
 its negative, the settings skew test and its negative, the flow through
 placement with its checks, equivalence and the early sign-off run among
 them). `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv`. The record build f13 took about 10 minutes from an empty
-folder with 6 threads, and its sign-off run s23 with the own checks beside
-it about 40 minutes, most of it in the sign-off command's routing, DRC and
-mutant checks.
+`runs/signoff.csv`. `make signoff` of the record build f15 took 37 minutes
+from an empty folder with 6 threads, the layout 3 of them to its final DEF
+and the sign-off run s25 with the own checks beside it about 30, most of it
+in the sign-off command's macro, LVS and routing checks.
 
 ## Tools
 
