@@ -43,7 +43,8 @@ half a TCK period earlier, and in the first field start after a core reset
 that a ring update meets (interface document). Its aim is a
 clock distribution for ``clk`` with a shorter and even insertion delay
 (floorplan document, section Clock tree). Until it is released, the figures
-below are those of release 1.3.
+below are those of release 1.3, except the tables at the end, which are
+revision 1.4's.
 
 Release 1.3 is the current release (tag v1.3). It lowers the function's
 power: clock gates on the units that idle for most of a field and on the
@@ -129,8 +130,9 @@ larger. ``VDDARRAY!`` of every SRAM is tied to ``VDD``. The fill holds
 rails at the typical corner (``make decap-capacitance``), 5.36 nF (157,416
 cells) in the baseline of 1.3 and 5.38 nF (158,136 cells) in releases 1.1
 and 1.2. In release 1.3 BIST governs the currents as before, at 198.1 mW
-(248 mW with the factor) against 265.1 mW in the baseline: the logic's
-share fell from 140.9 to 73.9 mW, since the analysis propagates its
+(248 mW with the factor; 189.4 and 236.8 mW in the tables of revision 1.4)
+against 265.1 mW in the baseline: the logic's share fell from 140.9 to
+73.9 mW, since the analysis propagates its
 activity from 0.2 transitions a cycle at the inputs, and so through the
 enables of the new clock gates. The SRAMs' 124.2 mW is unchanged.
 
@@ -335,7 +337,9 @@ Known limits
 Pin map, supply taps and insertion delays
 -----------------------------------------
 
-These tables come from the layout of release 1.3 (build f9) and the power
-figure of its sign-off run s16.
+These tables come from the layout of revision 1.4 on main (build f15) and
+the power figure of its sign-off run s25. Release 1.3's (build f9, run s16)
+are in its notes at tag v1.3, with mean arrivals of 2.585 ns for ``clk`` and
+0.802 ns for ``tck`` at the slow corner.
 
 .. include:: generated/integration_tables.rst

@@ -37,8 +37,9 @@ Clocks and resets
        ``clk`` cycles. The function leaves reset at the fourth ``clk`` edge
        after ``rst_n`` rises (two synchronizer stages, then the core and
        function reset registers), so the first edge at which a stream word
-       can be taken is the sixth, or a later one up to the tenth when a ring
-       update meets the end of the reset (see Settings ring).
+       can be taken is the sixth, and the two first words of a field wait
+       up to the tenth when a ring update meets the end of the reset (see
+       Settings ring).
    * - ``ring_clk``
      - in
      - Settings ring clock, 25 MHz (40 ns).

@@ -350,5 +350,6 @@ passed 14 of 14 steps in about 15 minutes, and on a fresh clone of
 its eleven bench runs taking 54 s.
 
 The change on the baseline's routed database was not needed, and no ECO
-script was written for it. The scripts of the earlier metal-only changes
-stay in the tree outside the build and CI, and run at ``2928385``.
+script was written for it. The change of release 1.2 and its scripts left
+the tree when the 1.2 sources were folded into revision 1.3; they stand at
+commit ``2928385`` (``eco/rev12/``), as the README says.
